@@ -1,0 +1,1 @@
+localparam integer PHASES_PER_TILE = 4;
