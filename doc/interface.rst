@@ -62,9 +62,10 @@ address    name        access  reset    fields
 0x400      ``WINDOW``  RW      none     word ``i`` of the profile store at 0x400 + 4i, i = 0 to 255
 =========  ==========  ======  =======  ===================================================
 
-``CTRL`` reads as 0. A write to ``STATUS``, and any access to an address in
+``CTRL`` reads as 0, and a ``CTRL`` write with neither request bit set has
+no effect. A write to ``STATUS``, and any access to an address in
 0x010 to 0x3FF or 0x800 to 0xFFF, completes with ``apb_pslverr`` at 1 and has
-no effect. Such a read returns 0.
+no effect. A refused transfer returns ``apb_prdata`` at 0.
 
 ``STATUS`` fields:
 

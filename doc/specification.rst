@@ -109,7 +109,7 @@ with 6-bit coefficients of radius 31:
 Each of the four products is a radix-4 Booth multiply with the coefficient as
 the multiplier (three Booth digits). The result keeps two fraction bits of the
 6-bit symbol scale, so ``y`` is in the units of the 8-bit input (12 LSB per
-unit) and lies in -176 to 175 (9 bits). The coefficients of the tile's phases
+unit) and lies within -176 to 175 (9 bits). The coefficients of the tile's phases
 come from a table addressed by ``P*tile_index + j`` and are registered.
 
 Search coefficients at P = 4 (C, S):
@@ -225,8 +225,10 @@ v     C', S'    v     C', S'    v     C', S'    v     C', S'
 7     59, 21    15    47, 42    23    27, 57    31    3, 63
 ====  ========  ====  ========  ====  ========  ====  ========
 
-Since ``63*cos`` is never halfway between integers on this grid, the
-quadrant rule and the formula give the same table.
+At P = 4 no coefficient is halfway between integers, so the quadrant rule
+and the formula give the same table. At P = 3 some are (``63*sin`` of 30
+degrees), and the table is then defined by the quadrant rule applied to the
+first quadrant.
 
 MAP slicer
 ~~~~~~~~~~
