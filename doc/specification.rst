@@ -394,10 +394,11 @@ synchronizes before it completes the transfer with ``apb_pready``. The
 holding registers are qualified data under these two synchronizers. A
 transfer takes about six ``pclk`` cycles.
 
-The request and acknowledge toggles change only for real transfers and are
-never reset, so a reset of one domain can never appear to the other domain as
-a toggle. Each side instead learns of the other side's reset through a
-synchronized status flag.
+The request and acknowledge toggles change for real transfers, and are
+cleared only while their own side is in reset and the other side is seen to
+have stopped decoding them. A reset of one domain can therefore never appear
+to the other domain as a toggle. Each side learns of the other side's reset
+through a synchronized status flag.
 
 * ``p_alive`` (``pclk`` domain) is 0 while the ``pclk`` side is in reset and 1
   from the cycle after its reset is released.
@@ -445,8 +446,9 @@ taken. The core, its registers and the datapath carry on unchanged.
 running. After both resets have been released, the link comes up within 16
 ``pclk`` cycles.
 
-Both resets may be asserted together, in either order, at any time,
-including during a transfer. The block must be reset together with the
+Both resets must be asserted together at power-up. Later they may be
+asserted alone or together, in either order, at any time, including during a
+transfer. The block must be reset together with the
 equalizer stream: blocks that are in the pipeline when ``rst_n`` falls are
 lost.
 

@@ -32,7 +32,7 @@ module cpr_search_coef (
           5'd5: pair = {6'd29, 6'd10};
           5'd6: pair = {6'd29, 6'd12};
           5'd7: pair = {6'd28, 6'd14};
-          5'd8: pair = {6'd27, 6'd15};
+          5'd8: pair = {6'd27, 6'd16};
           5'd9: pair = {6'd26, 6'd17};
           5'd10: pair = {6'd25, 6'd19};
           5'd11: pair = {6'd23, 6'd20};
