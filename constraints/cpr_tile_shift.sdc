@@ -1,0 +1,2 @@
+set cpr_mode shift
+source constraints/cpr_tile.sdc
