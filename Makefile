@@ -3,9 +3,19 @@ export TMPDIR ?= /tmp
 
 LEVELS := cpr_tile cpr_top
 
-.PHONY: test model-test cases bench mutants early signoff clean
+.PHONY: test ci ci-function ci-tile ci-top model-test cases cases-check bench function
 
 test: model-test bench
+
+# CI: the function checks of both levels beside the tile flow through placement
+ci:
+	$(MAKE) -j3 --no-print-directory ci-function ci-tile ci-top
+
+ci-function: model-test cases-check fourstate fourstate-fault function
+
+ci-tile: tile-place tile-check tile-faults tile-early
+
+ci-top:
 
 model-test:
 	python3 model/cpr_model.py --self-test
@@ -13,7 +23,22 @@ model-test:
 cases:
 	python3 model/gen_cases.py
 
+cases-check:
+	python3 model/gen_cases.py --check
+
 bench:
 	for level in $(LEVELS); do signoff run signoff/$$level.toml --only lock,design,bench --out build/signoff/$$level.bench || exit 1; done
 
+function:
+	for level in $(LEVELS); do signoff run signoff/$$level.toml --only lock,design,bench,coverage,mutants -j 4 --out build/signoff/$$level.function || exit 1; done
+
+.PHONY: fourstate fourstate-fault
+
+fourstate:
+	scripts/check_fourstate.sh
+
+fourstate-fault:
+	scripts/check_fourstate_fault.sh
+
 -include flow/flow.mk
+-include flow/top.mk

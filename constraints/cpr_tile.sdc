@@ -1,9 +1,9 @@
-if {![info exists cpr_mode] || $cpr_mode ni {func shift flow}} {
-    error "cpr_tile.sdc: set cpr_mode to func, shift or flow before sourcing it"
+if {![info exists cpr_mode] || $cpr_mode ni {func shift flow views}} {
+    error "cpr_tile.sdc: set cpr_mode to func, shift, flow or views before sourcing it"
 }
 
 # clock
-set period [dict get {func 888 shift 10000 flow 888} $cpr_mode]
+set period [dict get {func 888 shift 10000 flow 888 views 888} $cpr_mode]
 create_clock -name clk -period $period [get_ports clk]
 set_clock_uncertainty -setup 25 [get_clocks clk]
 set_clock_uncertainty -hold 8 [get_clocks clk]
@@ -25,7 +25,11 @@ if {$cpr_mode eq "func"} {
 }
 
 # port environment
-set_driving_cell -lib_cell BUFx2_ASAP7_75t_R -pin Y [all_inputs]
+# The Liberty views go without a driving cell, since write_timing_model would add the clock port's driver to every
+# arc and so make hold at the top look better than it is.
+if {$cpr_mode ne "views"} {
+    set_driving_cell -lib_cell BUFx2_ASAP7_75t_R -pin Y [all_inputs]
+}
 set_load 4 [all_outputs]
 
 # port budgets

@@ -1,6 +1,7 @@
 export FLOW_HOME ?= /opt/orfs/flow
 FLOW_CORES ?= 8
 PYTHON ?= python3
+PYTHON_EXE ?= python3
 OPENROAD ?= openroad
 
 # The platform sets DONT_USE_CELLS with '=', so the list only takes effect from make's command line. Yosys maps
@@ -46,7 +47,9 @@ orfs_tile = $(MAKE) -j1 --no-print-directory -f $(FLOW_HOME)/Makefile \
 	NUM_CORES=$(FLOW_CORES) CPR_TILE_RTL='$(CPR_TILE_RTL)' CPR_TILE_INC='$(CPR_TILE_INC)' \
 	DONT_USE_CELLS='$(if $(2),$(2),$(FLOW_DONT_USE))'
 
-.PHONY: tile-synth tile-floorplan tile-place tile-cts tile-check tile-faults tile-report tile-early tile-where
+.PHONY: tile-synth tile-floorplan tile-place tile-cts tile-grt tile-route tile-final tile-final-links tile-signoff \
+	tile-views tile-picture tile-report-route tile-final-check tile-final-faults tile-check tile-faults tile-report \
+	tile-early tile-where
 
 tile-where:
 	@echo "synthesis $(TILE_SYNTH)"
@@ -81,6 +84,109 @@ $(TILE_RESULTS)/4_cts.odb: $(TILE_RESULTS)/3_place.odb
 	$(call orfs_tile,$(TILE_KEY)) do-cts
 
 tile-cts: $(TILE_RESULTS)/4_cts.odb
+
+# Global routing stops with an error while any overflow remains, so a 5_1_grt.odb is free of overflow.
+$(TILE_RESULTS)/5_1_grt.odb: $(TILE_RESULTS)/4_cts.odb
+	$(call orfs_tile,$(TILE_KEY)) do-5_1_grt
+
+# Detailed routing takes a quarter of an hour, so it starts only from a global route that is nearly met. On the
+# tile, setup came out 19 ps better once routed and extracted than at global route.
+TILE_GRT_SETUP_FLOOR = -10
+TILE_GRT_HOLD_FLOOR = 0
+
+$(TILE_RESULTS)/5_route.odb: $(TILE_RESULTS)/5_1_grt.odb
+	$(PYTHON) scripts/check_global_route.py $(TILE_LOGS)/5_1_grt.json --setup-floor $(TILE_GRT_SETUP_FLOOR) \
+		--hold-floor $(TILE_GRT_HOLD_FLOOR)
+	$(call orfs_tile,$(TILE_KEY)) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
+
+$(TILE_RESULTS)/6_final.odb: $(TILE_RESULTS)/5_route.odb
+	$(call orfs_tile,$(TILE_KEY)) do-finish
+
+$(TILE_RESULTS)/6_final.gds: $(TILE_RESULTS)/6_final.odb
+	$(call orfs_tile,$(TILE_KEY)) do-gds
+
+tile-grt: $(TILE_RESULTS)/5_1_grt.odb
+tile-route: $(TILE_RESULTS)/5_route.odb
+tile-final: $(TILE_RESULTS)/6_final.gds
+
+# Sign-off reads the final files by stable names, which point into the current run's folder.
+TILE_FINAL = $(TILE_WORK)/final
+TILE_FINAL_FILES = 1_2_yosys.v 6_final.odb 6_final.gds 6_final.v 6_final.spef 6_final.sdc
+
+tile-final-links: $(TILE_RESULTS)/6_final.gds
+	@mkdir -p $(TILE_FINAL)
+	@for file in $(TILE_FINAL_FILES); do \
+		test -s $(TILE_RESULTS)/$$file || { echo "flow.mk: $(TILE_RESULTS)/$$file is missing"; exit 1; }; \
+		ln -sfn ../results/asap7/cpr_tile/$(TILE_KEY)/$$file $(TILE_FINAL)/$$file; \
+	done
+	@echo "$(TILE_FINAL) -> $(TILE_RESULTS)"
+
+tile-signoff: tile-final-links
+	signoff run signoff/cpr_tile.toml -j $(FLOW_CORES)
+
+# hand-off views for the top, each Liberty corner in a session of its own
+TILE_VIEWS = $(TILE_WORK)/views
+TILE_VIEW_CORNERS = slow typical fast
+
+$(TILE_VIEWS)/views.done: $(TILE_RESULTS)/6_final.odb $(TILE_OBJECTS)/vars.tcl scripts/tile_views.tcl \
+		constraints/cpr_tile.sdc constraints/cpr_tile_views.sdc
+	@mkdir -p $(@D); rm -f $@
+	@for corner in $(TILE_VIEW_CORNERS); do \
+		FLOW_HOME=$(FLOW_HOME) VIEW_VARS=$(TILE_OBJECTS)/vars.tcl VIEW_ODB=$(TILE_RESULTS)/6_final.odb \
+		VIEW_SPEF=$(TILE_RESULTS)/6_final.spef VIEW_SDC=constraints/cpr_tile_views.sdc VIEW_CORNER=$$corner \
+		VIEW_DIR=$(@D) $(OPENROAD) -no_splash -exit scripts/tile_views.tcl > $(@D)/views_$$corner.log 2>&1 \
+		|| { tail -5 $(@D)/views_$$corner.log; exit 1; }; \
+		echo "$(@D)/cpr_tile_$$corner.lib"; \
+	done
+	cp $(TILE_RESULTS)/6_final.v $(@D)/cpr_tile.v
+	cp $(TILE_RESULTS)/6_final.spef $(@D)/cpr_tile.spef
+	echo "$(TILE_RESULTS)" > $@
+
+tile-views: $(TILE_VIEWS)/views.done
+
+runs/cpr_tile_final.png: $(TILE_RESULTS)/6_final.gds scripts/tile_picture.py
+	$(PYTHON_EXE) scripts/tile_picture.py --gds $< --out $@
+
+tile-picture: runs/cpr_tile_final.png
+
+# figures of the routed tile with one corner loaded, at global route and from the final extraction
+tile-report-route: $(TILE_RESULTS)/6_final.odb $(TILE_OBJECTS)/vars.tcl
+	@mkdir -p $(TILE_EXCERPT); for run in 5_1_grt:global_routing:slow 5_1_grt:global_routing:fast \
+		6_final:spef:slow 6_final:spef:typical 6_final:spef:fast; do \
+		stage=$${run%%:*}; corner=$${run##*:}; parasitics=$${run#*:}; parasitics=$${parasitics%:*}; \
+		test $$parasitics = spef && parasitics=$(TILE_RESULTS)/6_final.spef; \
+		FLOW_HOME=$(FLOW_HOME) REPORT_VARS=$(TILE_OBJECTS)/vars.tcl REPORT_ODB=$(TILE_RESULTS)/$$stage.odb \
+		REPORT_SDC=constraints/cpr_tile_func.sdc REPORT_CORNER=$$corner REPORT_PARASITICS=$$parasitics \
+		REPORT_OUT=$(TILE_EXCERPT)/$${stage}_$$corner \
+		$(OPENROAD) -no_splash -exit scripts/report_stage.tcl > $(TILE_EXCERPT)/$${stage}_$$corner.log 2>&1 \
+		|| { tail -5 $(TILE_EXCERPT)/$${stage}_$$corner.log; exit 1; }; \
+		cat $(TILE_EXCERPT)/$${stage}_$$corner/summary.txt; \
+	done
+
+# The targets that sign-off doesn't measure, on the final database: the floorplan and scan targets, the cell count,
+# and the clock tree at each corner. The target fails after all of them have reported.
+tile-final-check: $(TILE_RESULTS)/6_final.odb $(TILE_OBJECTS)/vars.tcl
+	@mkdir -p $(TILE_CHECKS); status=0; \
+	FLOW_HOME=$(FLOW_HOME) CHECK_VARS=$(TILE_OBJECTS)/vars.tcl CHECK_ODB=$(TILE_RESULTS)/6_final.odb \
+	CHECK_TARGETS=flow/cpr_tile/targets.tcl CHECK_STAGE=final \
+	$(OPENROAD) -no_splash -exit scripts/check_targets.tcl > $(TILE_CHECKS)/check_targets_final.log 2>&1 || status=1; \
+	grep -E '^(FAIL|check_targets|utilization|scan)' $(TILE_CHECKS)/check_targets_final.log; \
+	for corner in slow typical fast; do \
+		FLOW_HOME=$(FLOW_HOME) CHECK_VARS=$(TILE_OBJECTS)/vars.tcl CHECK_ODB=$(TILE_RESULTS)/6_final.odb \
+		CHECK_SPEF=$(TILE_RESULTS)/6_final.spef CHECK_SDC=constraints/cpr_tile_func.sdc CHECK_CORNER=$$corner \
+		CHECK_TARGETS=flow/cpr_tile/targets.tcl \
+		$(OPENROAD) -no_splash -exit scripts/check_clock_tree.tcl > $(TILE_CHECKS)/check_clock_tree_$$corner.log 2>&1 \
+		|| status=1; \
+		grep -E '^(FAIL|check_clock_tree|clock at)' $(TILE_CHECKS)/check_clock_tree_$$corner.log; \
+	done; \
+	exit $$status
+
+# each planted fault in a copy of the final tile must make one of those checks fail
+tile-final-faults: $(TILE_RESULTS)/6_final.odb $(TILE_OBJECTS)/vars.tcl
+	FLOW_HOME=$(FLOW_HOME) $(PYTHON) scripts/check_faults.py --stage final --vars $(TILE_OBJECTS)/vars.tcl \
+		--odb $(TILE_RESULTS)/6_final.odb --spef $(TILE_RESULTS)/6_final.spef --sdc constraints/cpr_tile_func.sdc \
+		--shift-sdc constraints/cpr_tile_shift.sdc --targets flow/cpr_tile/targets.tcl \
+		--work $(TILE_WORK)/faults/$(TILE_KEY)-final --openroad $(OPENROAD)
 
 # Both checks run on the placed tile in every mode, and the target fails after all of them have reported.
 TILE_CHECKS = $(TILE_WORK)/checks/$(TILE_KEY)

@@ -1,5 +1,6 @@
 #!/usr/bin/env python3
-"""Each fault is planted in a copy of a placed level, and check_placed.tcl or check_targets.tcl must fail on it."""
+"""Each fault is planted in a copy of a placed or final level, and check_placed.tcl, check_targets.tcl or
+check_clock_tree.tcl must fail on it."""
 
 import argparse
 import os
@@ -76,6 +77,49 @@ EDITS = {
             }
         }
     """,
+    # eight buffers in front of one register's clock pin
+    "clock_skew": """
+        set master [[ord::get_db] findMaster BUFx2_ASAP7_75t_R]
+        foreach inst [$block getInsts] {
+            if {[string match SDFH* [[$inst getMaster] getName]]} { break }
+        }
+        set sink [$inst findITerm CLK]
+        set net [$sink getNet]
+        lassign [$inst getLocation] x y
+        $sink disconnect
+        for {set stage 0} {$stage < 8} {incr stage} {
+            set buffer [odb::dbInst_create $block $master fault_skew_$stage]
+            $buffer setLocation $x $y
+            $buffer setPlacementStatus PLACED
+            [$buffer findITerm A] connect $net
+            set net [odb::dbNet_create $block fault_skew_net_$stage]
+            [$buffer findITerm Y] connect $net
+        }
+        $sink connect $net
+    """,
+    # ten buffers between the clock port and the whole tree
+    "clock_latency": """
+        set master [[ord::get_db] findMaster BUFx2_ASAP7_75t_R]
+        set root [[$block findBTerm clk] getNet]
+        set loads [$root getITerms]
+        set net $root
+        for {set stage 0} {$stage < 10} {incr stage} {
+            set buffer [odb::dbInst_create $block $master fault_latency_$stage]
+            [$buffer findITerm A] connect $net
+            set net [odb::dbNet_create $block fault_latency_net_$stage]
+            [$buffer findITerm Y] connect $net
+        }
+        foreach iterm $loads {
+            $iterm disconnect
+            $iterm connect $net
+        }
+    """,
+    "cell_count": """
+        set master [[ord::get_db] findMaster BUFx2_ASAP7_75t_R]
+        for {set index 0} {$index < 8000} {incr index} {
+            odb::dbInst_create $block $master fault_cell_$index
+        }
+    """,
 }
 
 
@@ -95,7 +139,11 @@ def main():
     parser.add_argument("--targets", required=True)
     parser.add_argument("--work", required=True)
     parser.add_argument("--openroad", default="openroad")
+    parser.add_argument("--stage", choices=("placed", "final"), default="placed")
+    parser.add_argument("--spef", help="parasitics of the final database")
     args = parser.parse_args()
+    if args.stage == "final" and not args.spef:
+        parser.error("--stage final needs --spef")
 
     if os.path.exists(args.work):
         shutil.rmtree(args.work)
@@ -103,12 +151,14 @@ def main():
     here = os.path.dirname(os.path.abspath(__file__))
     placed_check = os.path.join(here, "check_placed.tcl")
     targets_check = os.path.join(here, "check_targets.tcl")
+    clock_check = os.path.join(here, "check_clock_tree.tcl")
 
     def check(name, script, odb=args.odb, sdc=args.sdc, vars_file=args.vars, targets=args.targets):
         folder = os.path.join(args.work, name)
         os.makedirs(folder, exist_ok=True)
         env = dict(os.environ, CHECK_VARS=vars_file, CHECK_ODB=odb, CHECK_SDC=sdc, CHECK_TARGETS=targets,
-                   CHECK_REPORT=os.path.join(folder, "reports"))
+                   CHECK_REPORT=os.path.join(folder, "reports"), CHECK_STAGE=args.stage, CHECK_SPEF=args.spef or "",
+                   CHECK_CORNER="slow")
         log = os.path.join(folder, os.path.basename(script) + ".log")
         return run([args.openroad, "-no_splash", "-exit", script], env, log)
 
@@ -151,6 +201,16 @@ def main():
 
     def mode_file(name, shared, mode_sdc):
         return edited_text(name, mode_sdc, "mode.sdc", lambda t: t.replace(shared_sdc, shared))
+
+    if args.stage == "final":
+        return run_cases(check, [
+            ("clock_skew", clock_check, dict(odb=edited_odb("clock_skew", EDITS["clock_skew"])), "FAIL skew"),
+            ("clock_latency", clock_check, dict(odb=edited_odb("clock_latency", EDITS["clock_latency"])),
+             "FAIL latency"),
+            ("cell_count", targets_check, dict(odb=edited_odb("cell_count", EDITS["cell_count"])), "FAIL cells"),
+            ("core_shrunk", targets_check, dict(odb=edited_odb("core_shrunk", EDITS["core_shrunk"])),
+             "FAIL utilization"),
+        ], (targets_check, clock_check))
 
     cases = []
 
@@ -197,6 +257,17 @@ def main():
                          lambda t: t.replace('set env(MAX_ROUTING_LAYER) "M6"', 'set env(MAX_ROUTING_LAYER) "M7"'))
     cases.append(("routing_layer", targets_check, dict(vars_file=layers), "FAIL layers"))
 
+    return run_cases(check, cases, ())
+
+
+def run_cases(check, cases, clean_scripts):
+    """Runs the clean copy through clean_scripts, then each case; 1 if the clean copy fails or a fault is missed."""
+    for script in clean_scripts:
+        code, output = check("clean", script)
+        if code != 0:
+            print(f"FAIL the clean copy does not pass {os.path.basename(script)}")
+            print(output[-3000:])
+            return 1
     caught = 0
     missed = 0
     for name, script, inputs, expected in cases:

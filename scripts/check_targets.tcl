@@ -1,5 +1,6 @@
-# Runs in openroad. CHECK_VARS is the flow's vars.tcl, CHECK_ODB the placed database and CHECK_TARGETS the level's
-# targets file. Exit status 1 on any miss, and on anything that stops the check from running.
+# Runs in openroad. CHECK_VARS is the flow's vars.tcl, CHECK_ODB the placed or final database, CHECK_STAGE placed
+# (the default) or final and CHECK_TARGETS the level's targets file. Exit status 1 on any miss, and on anything that
+# stops the check from running.
 set failures 0
 
 proc fail {check message} {
@@ -43,6 +44,13 @@ proc run_checks {} {
     }
     uplevel #0 [list source $::env(CHECK_VARS)]
     source $::env(CHECK_TARGETS)
+    set stage placed
+    if {[info exists ::env(CHECK_STAGE)] && $::env(CHECK_STAGE) ne ""} {
+        set stage $::env(CHECK_STAGE)
+    }
+    if {$stage ni {placed final}} {
+        error "CHECK_STAGE is $stage, not placed or final"
+    }
     foreach library $::env(LIB_FILES) {
         read_liberty $library
     }
@@ -63,7 +71,13 @@ proc run_checks {} {
     set core_area [expr {double([$core dx]) * [$core dy]}]
     set used [expr {100.0 * $cell_area / $core_area}]
     lassign $utilization planned band
-    if {abs($used - $planned) > $band} {
+    if {$stage eq "final"} {
+        if {$used > $final_utilization_max} {
+            fail utilization [format "%.1f%% after routing, at most %s%%" $used $final_utilization_max]
+        } else {
+            puts [format "utilization %.1f%% after routing (planned %s%%, at most %s%%)" $used $planned $final_utilization_max]
+        }
+    } elseif {abs($used - $planned) > $band} {
         fail utilization [format "%.1f%% against %s%% +- %s" $used $planned $band]
     } else {
         puts [format "utilization %.1f%% (planned %s%% +- %s)" $used $planned $band]
@@ -182,6 +196,9 @@ proc run_checks {} {
     set slvt_pct [expr {100.0 * $slvt / $cells}]
     if {$slvt_pct > $slvt_max_pct} {
         fail vt [format "%.1f%% of %d cells are SLVT, at most %s%%" $slvt_pct $cells $slvt_max_pct]
+    }
+    if {$cells > $cells_max} {
+        fail cells "$cells placed cells, at most $cells_max"
     }
 
     set enable [[$block findBTerm scan_en] getNet]

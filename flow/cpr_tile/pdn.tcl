@@ -7,6 +7,8 @@ set_voltage_domain -name CORE -power VDD -ground VSS
 # straps. At a planning estimate of 15 uA per um2, M1 and M2 rails between M5 straps 10.8 um apart drop about
 # 1.5 mV, and 0.12 um M5 straps between M6 straps 5.4 um apart drop about 2 mV. The M6 straps are the tile's
 # supply pins, which the top reaches from M9 at every crossing.
+# The outer M5 straps stand within half a pitch of the core edges. Rails beyond the last strap are fed from one end
+# only, and with the straps set half a pitch further in, those ends dropped 1.10% (7.7 mV) at the east edge.
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 set core [$block getCoreArea]
@@ -14,7 +16,7 @@ set core_width [expr {([$core xMax] - [$core xMin]) / double($dbu)}]
 set core_height [expr {([$core yMax] - [$core yMin]) / double($dbu)}]
 set m5_pitch 10.8
 set m6_pitch 5.4
-set m5_offset [expr {fmod($core_width, $m5_pitch) / 2 + $m5_pitch / 2}]
+set m5_offset [expr {fmod($core_width, $m5_pitch) / 2}]
 set m6_offset [expr {fmod($core_height, $m6_pitch) / 2 + $m6_pitch / 2}]
 
 define_pdn_grid -name tile -voltage_domains CORE -pins M6

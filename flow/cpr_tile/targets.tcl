@@ -1,8 +1,14 @@
-# floorplan and scan targets for scripts/check_targets.tcl
+# floorplan and scan targets for scripts/check_targets.tcl, clock targets for scripts/check_clock_tree.tcl
 
 # utilization over the core in percent, with the band allowed at placement
 set utilization {58 2}
 set outline taller
+
+# The tree, its dummy loads and about 1,100 hold buffers add some 4 points after placement. Routing to M6 closed
+# at 64% with M2 and M3 at 40% of their tracks, and the bound leaves 2 points for an ECO.
+set final_utilization_max 66
+
+set cells_max 26000
 
 # pin edges by port pattern, first match wins
 set pin_edges {* south}
@@ -18,3 +24,9 @@ set scan_chains 4
 # flip-flops that stay out of scan, by instance pattern
 set non_scan {}
 set slvt_max_pct 32
+
+# clock tree at every corner, in ps
+# Skew over all registers is held to the bar that sign-off sets for the port registers, 5% of the period. A mean
+# insertion delay of a third of the period is what the top's own tree can match at the tile's clock pin.
+set clock_skew_max 44
+set clock_latency_max 296

@@ -1,0 +1,2 @@
+set cpr_mode func
+source constraints/cpr_top.sdc

@@ -1,0 +1,2 @@
+set cpr_mode shift
+source constraints/cpr_top.sdc

@@ -1,0 +1,132 @@
+TOP_CORES ?= 6
+TOP_WORK = build/flow/cpr_top
+
+# The tile is a hardened macro here, so its own modules stay out of the top's sources.
+CPR_TOP_RTL ?= $(shell $(PYTHON) scripts/top_rtl_files.py --design designs/cpr_top.json --top cpr_top --hard cpr_tile)
+CPR_TOP_INC ?= $(call design_list,designs/cpr_top.json,inc)
+
+# tile views
+# The views come from the most advanced stage of the tile's current run. Where that run has no placed database yet,
+# the most recent placed or later database of any tile run stands in. TOP_TILE_ODB on the command line overrides
+# both.
+TOP_TILE_STAGES = 6_final 5_route 4_cts 3_place
+top_tile_stage_files = $(foreach stage,$(TOP_TILE_STAGES),$(wildcard $(1)/$(stage).odb))
+top_newest_tile_odb = $(shell ls -t $(foreach stage,$(TOP_TILE_STAGES),$(TILE_WORK)/results/asap7/cpr_tile/*/$(stage).odb) 2>/dev/null | head -1)
+TOP_TILE_ODB ?= $(eval TOP_TILE_ODB := $(or $(firstword $(call top_tile_stage_files,$(TILE_RESULTS))),$(top_newest_tile_odb)))$(TOP_TILE_ODB)
+
+TOP_TILE_VIEW_INPUTS = $(TOP_TILE_ODB) scripts/top_tile_views.tcl constraints/cpr_tile.sdc constraints/cpr_tile_views.sdc \
+	flow/common/wire_rc.tcl
+TOP_TILE_CORNERS = slow fast typical
+TOP_TILE_VIEW_KEY = $(eval TOP_TILE_VIEW_KEY := views-$(call top_key,$(TOP_TILE_VIEW_INPUTS),$(TOP_TILE_CORNERS)))$(TOP_TILE_VIEW_KEY)
+TOP_TILE_VIEW_WORK = $(TOP_WORK)/tile_views
+TOP_TILE_VIEWS = $(TOP_TILE_VIEW_WORK)/results/asap7/cpr_tile/$(TOP_TILE_VIEW_KEY)
+
+# Each corner is written in a session of its own. With several loaded, the fast view would get the slow
+# clock-to-output and hide hold misses at the top. The typical view is for sign-off's power corner.
+orfs_top_views = $(MAKE) -j1 --no-print-directory -f $(FLOW_HOME)/Makefile \
+	DESIGN_CONFIG=flow/cpr_tile/config.mk WORK_HOME=$(TOP_TILE_VIEW_WORK) FLOW_VARIANT=$(TOP_TILE_VIEW_KEY) \
+	NUM_CORES=$(TOP_CORES) CPR_TILE_RTL='$(CPR_TILE_RTL)' CPR_TILE_INC='$(CPR_TILE_INC)' \
+	CORNERS=$(1) TYPICAL_LIB_FILES='$$(TC_NLDM_LIB_FILES)' RUN_SCRIPT=scripts/top_tile_views.tcl RUN_LOG_NAME_STEM=views_$(1) \
+	TILE_VIEW_ODB=$(TOP_TILE_ODB) TILE_VIEW_DIR=$(TOP_TILE_VIEWS) TILE_VIEW_SDC=constraints/cpr_tile_views.sdc
+
+$(TOP_TILE_VIEW_WORK)/results/asap7/cpr_tile/views-%/views.done:
+	@test -n "$(TOP_TILE_ODB)" || { echo "top.mk: no placed tile database, run make tile-place first"; exit 1; }
+	@echo "tile views from $(TOP_TILE_ODB)"
+	$(foreach corner,$(TOP_TILE_CORNERS),$(call orfs_top_views,$(corner)) run > /dev/null &&) true
+	@for view in cpr_tile.lef $(foreach corner,$(TOP_TILE_CORNERS),cpr_tile_$(corner).lib); do \
+		test -s $(@D)/$$view || { echo "top.mk: $(@D)/$$view was not written"; exit 1; }; \
+	done
+	echo "$(TOP_TILE_ODB)" > $@
+
+# top level
+TOP_SYNTH_INPUTS = $(CPR_TOP_RTL) $(wildcard $(addsuffix /*.vh,$(CPR_TOP_INC))) flow/cpr_top/config.mk \
+	$(wildcard constraints/cpr_top*.sdc) scripts/top_rtl_files.py
+TOP_LAYOUT_INPUTS = $(TOP_SYNTH_INPUTS) flow/cpr_top/layout.mk $(wildcard flow/cpr_top/*.tcl) flow/common/pin_edge.tcl flow/common/wire_rc.tcl \
+	flow/common/place_repair.tcl flow/common/supply_connect.tcl
+top_key = $(shell { echo '$(TOOL_VERSIONS) $(SYNTH_DONT_USE) $(FLOW_DONT_USE) $(unsign_expression) $(2)'; \
+	for file in $(1); do echo "== $$file"; cat $$file; done; } | sha256sum | cut -c1-12)
+TOP_SYNTH_KEY = $(eval TOP_SYNTH_KEY := synth-$(call top_key,$(TOP_SYNTH_INPUTS),$(TOP_TILE_VIEW_KEY)))$(TOP_SYNTH_KEY)
+TOP_KEY = $(eval TOP_KEY := $(call top_key,$(TOP_LAYOUT_INPUTS),$(TOP_TILE_VIEW_KEY)))$(TOP_KEY)
+
+TOP_SYNTH = $(TOP_WORK)/results/asap7/cpr_top/$(TOP_SYNTH_KEY)
+TOP_RESULTS = $(TOP_WORK)/results/asap7/cpr_top/$(TOP_KEY)
+TOP_LOGS = $(TOP_WORK)/logs/asap7/cpr_top/$(TOP_KEY)
+TOP_REPORTS = $(TOP_WORK)/reports/asap7/cpr_top/$(TOP_KEY)
+TOP_OBJECTS = $(TOP_WORK)/objects/asap7/cpr_top/$(TOP_KEY)
+
+orfs_top = $(MAKE) -j1 --no-print-directory -f $(FLOW_HOME)/Makefile \
+	DESIGN_CONFIG=flow/cpr_top/config.mk WORK_HOME=$(TOP_WORK) FLOW_VARIANT=$(1) \
+	NUM_CORES=$(TOP_CORES) CPR_TOP_RTL='$(CPR_TOP_RTL)' CPR_TOP_INC='$(CPR_TOP_INC)' CPR_TILE_VIEWS=$(TOP_TILE_VIEWS) \
+	DONT_USE_CELLS='$(if $(2),$(2),$(FLOW_DONT_USE))'
+
+.PHONY: tile-abstract top-synth top-floorplan top-place top-report top-faults top-where
+
+top-where:
+	@echo "tile views $(TOP_TILE_VIEWS) (from $(TOP_TILE_ODB))"
+	@echo "synthesis  $(TOP_SYNTH)"
+	@echo "layout     $(TOP_RESULTS)"
+
+tile-abstract: $(TOP_TILE_VIEWS)/views.done
+
+top-synth: $(TOP_SYNTH)/synth.done
+top-floorplan: $(TOP_RESULTS)/2_floorplan.odb
+top-place: $(TOP_RESULTS)/3_place.odb
+
+$(TOP_WORK)/results/asap7/cpr_top/synth-%/synth.done: $(TOP_TILE_VIEWS)/views.done
+	@test -n "$(CPR_TOP_RTL)" || { echo "top.mk: no top RTL found"; exit 1; }
+	$(call orfs_top,synth-$*,$(SYNTH_DONT_USE)) do-yosys-canonicalize do-yosys
+	$(call unsign,$(@D)/1_2_yosys.v)
+	$(call orfs_top,synth-$*,$(SYNTH_DONT_USE)) do-1_synth
+	touch $@
+
+$(TOP_RESULTS)/1_synth.odb: $(TOP_SYNTH)/synth.done
+	mkdir -p $(@D)
+	cp $(TOP_SYNTH)/1_synth.odb $(TOP_SYNTH)/1_synth.sdc $(TOP_SYNTH)/1_2_yosys.v $(@D)/
+
+$(TOP_RESULTS)/2_floorplan.odb: $(TOP_RESULTS)/1_synth.odb
+	$(call orfs_top,$(TOP_KEY)) do-floorplan
+
+$(TOP_OBJECTS)/vars.tcl: $(TOP_RESULTS)/1_synth.odb
+	$(call orfs_top,$(TOP_KEY)) vars
+
+$(TOP_RESULTS)/3_place.odb: $(TOP_RESULTS)/2_floorplan.odb
+	$(call orfs_top,$(TOP_KEY)) do-place
+
+# figures and a picture of the placed top at the slow corner, after global placement and after the placement stage,
+# with the flow constraints (scan_en free) and with the functional ones
+TOP_EXCERPT = $(TOP_WORK)/reports_excerpt/$(TOP_KEY)
+
+top-report: $(TOP_RESULTS)/3_place.odb $(TOP_OBJECTS)/vars.tcl
+	@mkdir -p $(TOP_EXCERPT); for stage in 3_3_place_gp 3_place; do for mode in flow func; do \
+		FLOW_HOME=$(FLOW_HOME) REPORT_VARS=$(TOP_OBJECTS)/vars.tcl REPORT_ODB=$(TOP_RESULTS)/$$stage.odb \
+		REPORT_SDC=constraints/cpr_top_$$mode.sdc REPORT_OUT=$(TOP_EXCERPT)/$$stage/$$mode \
+		REPORT_CONGESTION=$$([ $$mode = flow ] && echo 1 || echo 0) \
+		$(OPENROAD) -no_splash -threads $(TOP_CORES) -exit scripts/report_top_placed.tcl \
+		> $(TOP_EXCERPT)/$$stage.$$mode.log 2>&1 || { tail -5 $(TOP_EXCERPT)/$$stage.$$mode.log; exit 1; }; \
+		echo "== $$stage, $$mode constraints"; cat $(TOP_EXCERPT)/$$stage/$$mode/summary.txt; \
+	done; done
+	$(PYTHON_EXE) scripts/top_picture.py --cells $(TOP_EXCERPT)/3_place/flow/cells.txt --out $(TOP_WORK)/cpr_top_placed.png
+
+# each of the top's own scripts must stop on a bad input
+TOP_FAULTS = $(TOP_WORK)/faults/$(TOP_KEY)
+
+top-faults: $(TOP_RESULTS)/3_place.odb $(TOP_OBJECTS)/vars.tcl
+	@mkdir -p $(TOP_FAULTS); status=0; \
+	echo '{"files": ["rtl/cpr_top.v"], "inc": ["rtl"]}' > $(TOP_FAULTS)/design.json; \
+	if $(PYTHON) scripts/top_rtl_files.py --design $(TOP_FAULTS)/design.json > $(TOP_FAULTS)/rtl_files.log 2>&1; then \
+		echo "FAULT MISSED top_rtl_files: a design without the top's units passed"; status=1; \
+	else echo "fault caught top_rtl_files: $$(tail -1 $(TOP_FAULTS)/rtl_files.log)"; fi; \
+	if FLOW_HOME=$(FLOW_HOME) REPORT_VARS=$(TOP_OBJECTS)/vars.tcl REPORT_ODB=$(TOP_RESULTS)/1_synth.odb \
+		REPORT_SDC=constraints/cpr_top_flow.sdc REPORT_OUT=$(TOP_FAULTS)/report REPORT_CONGESTION=0 \
+		$(OPENROAD) -no_splash -exit scripts/report_top_placed.tcl > $(TOP_FAULTS)/report.log 2>&1; then \
+		echo "FAULT MISSED report_top_placed: the unplaced netlist passed"; status=1; \
+	else echo "fault caught report_top_placed: $$(grep -m1 '^FAIL' $(TOP_FAULTS)/report.log)"; fi; \
+	echo 'read_db $(TOP_RESULTS)/1_synth.odb' > $(TOP_FAULTS)/geometry.tcl; \
+	echo 'source flow/cpr_top/geometry.tcl' >> $(TOP_FAULTS)/geometry.tcl; \
+	if PLACE_SITE=asap7sc7p5t TOP_ASPECT=2.0 TOP_MARGIN=1.08 TOP_WEST_BAND=8.64 TOP_STRIP=5.0 TOP_MIDDLE_CHANNEL_MAX=12 \
+		TOP_NEIGHBOUR_CHANNEL=4.32 TOP_SRAM_CLEARANCE=10 \
+		$(OPENROAD) -no_splash -exit $(TOP_FAULTS)/geometry.tcl > $(TOP_FAULTS)/geometry.log 2>&1 \
+		&& ! grep -q 'Error' $(TOP_FAULTS)/geometry.log; then \
+		echo "FAULT MISSED geometry: a strip of 5.0 um, no whole number of rows, passed"; status=1; \
+	else echo "fault caught geometry: $$(grep -m1 Error $(TOP_FAULTS)/geometry.log)"; fi; \
+	exit $$status

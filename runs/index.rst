@@ -1,0 +1,28 @@
+Run table
+=========
+
+Every run that decided something is listed here, with its record. A run is
+named by the level and the content key of its result folder under
+``build/flow/LEVEL/results/asap7/LEVEL/`` (the key is a hash of every input
+of the stage, so the same key rebuilds the same database). Slacks are at the
+slow corner (SS, 0.63 V, 100 C) with 5% OCV and the clock uncertainty, with
+ideal clocks before the clock tree. Cell counts exclude fill and tap cells,
+and at the top also the tiles and SRAMs.
+
+==========  ============  =================  =========  ==========  ========  ========  =====  ========  ======================
+level       key           stage              WNS (ps)   TNS (ps)    hold      overflow  DRC    cells     record
+==========  ============  =================  =========  ==========  ========  ========  =====  ========  ======================
+cpr_tile    synth only    trial synthesis    n/a        n/a         n/a       n/a       n/a    13,018    `tile_trial.rst`_
+cpr_tile    e1fc1ff9ec35  global placement   -70.5      -6,914      +27.7     n/a       n/a    18,737    `tile_place.rst`_
+cpr_tile    e1fc1ff9ec35  placement, repair  +6.2       0           +27.9     n/a       n/a    18,765    `tile_place.rst`_
+cpr_top     9ef70fa9cde5  global placement   -151.5     -170,029    -6.7      1,172     n/a    27,159    `top_place.rst`_
+cpr_top     9ef70fa9cde5  placement, repair  -20.2      -157        -7.6      n/a       n/a    27,172    `top_place.rst`_
+==========  ============  =================  =========  ==========  ========  ========  =====  ========  ======================
+
+The top's overflow is the count of overflowing global-route cells in a trial
+global route after global placement. Hold before the clock tree is read with
+ideal clocks and is repaired after it.
+
+.. _tile_trial.rst: tile_trial.rst
+.. _tile_place.rst: tile_place.rst
+.. _top_place.rst: top_place.rst

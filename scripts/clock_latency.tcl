@@ -1,0 +1,25 @@
+# Latency of each register's clock pin in ps, midway between the early and the late arrival. Clock gates are no
+# sinks of the tree and are left out.
+proc register_latencies {} {
+    set latencies {}
+    foreach pin [all_registers -clock_pins] {
+        set cell [get_cells -of_objects $pin]
+        set gate 0
+        foreach output [get_pins -of_objects $cell -filter "direction == output"] {
+            if {[sta::is_clock $output]} {
+                set gate 1
+            }
+        }
+        if {$gate} continue
+        set early [get_property $pin arrival_min_rise]
+        set late [get_property $pin arrival_max_rise]
+        if {$early eq "" || $late eq ""} {
+            error "[get_full_name $pin] has no clock arrival"
+        }
+        dict set latencies [get_full_name $pin] [expr {($early + $late) / 2.0}]
+    }
+    if {![dict size $latencies]} {
+        error "no register has a clock arrival"
+    }
+    return $latencies
+}

@@ -1,0 +1,51 @@
+# Runs in openroad with one corner loaded. With several corners in one session, every view would get the slow
+# corner's clock-to-output and hide hold misses at the top. VIEW_VARS is the flow's vars.tcl, VIEW_ODB the final
+# database, VIEW_SPEF its parasitics, VIEW_SDC the constraints, VIEW_CORNER slow, typical or fast and VIEW_DIR the
+# folder for the views.
+proc write_views {} {
+    foreach name {VIEW_VARS VIEW_ODB VIEW_SPEF VIEW_SDC VIEW_CORNER VIEW_DIR} {
+        if {![info exists ::env($name)] || $::env($name) eq ""} {
+            error "$name is not set"
+        }
+    }
+    foreach name {VIEW_VARS VIEW_ODB VIEW_SPEF VIEW_SDC} {
+        if {![file exists $::env($name)]} {
+            error "$name: no file $::env($name)"
+        }
+    }
+    uplevel #0 [list source $::env(VIEW_VARS)]
+    set corner $::env(VIEW_CORNER)
+    switch $corner {
+        slow { set libraries $::env(SLOW_LIB_FILES) }
+        typical { set libraries $::env(TC_NLDM_LIB_FILES) }
+        fast { set libraries $::env(FAST_LIB_FILES) }
+        default { error "no corner $corner" }
+    }
+    foreach library $libraries {
+        read_liberty $library
+    }
+    read_db $::env(VIEW_ODB)
+    set ::clock_tree_built 1
+    read_sdc $::env(VIEW_SDC)
+    read_spef $::env(VIEW_SPEF)
+    set_propagated_clock [all_clocks]
+
+    # write_timing_model counts source latency into the arcs
+    set_clock_latency -source 0 [all_clocks]
+
+    file mkdir $::env(VIEW_DIR)
+    set liberty [file join $::env(VIEW_DIR) cpr_tile_$corner.lib]
+    write_timing_model -library_name cpr_tile_$corner -cell_name cpr_tile $liberty
+    if {![file size $liberty]} {
+        error "$liberty is empty"
+    }
+    if {$corner eq "slow"} {
+        write_abstract_lef -bloat_occupied_layers [file join $::env(VIEW_DIR) cpr_tile.lef]
+    }
+}
+
+if {[catch write_views message]} {
+    puts "FAIL tile_views: $message"
+    exit 1
+}
+exit 0
