@@ -9,13 +9,18 @@ test: model-test bench
 
 # CI: the function checks of both levels beside the tile flow through placement
 ci:
-	$(MAKE) -j3 --no-print-directory ci-function ci-tile ci-top
+	$(MAKE) -j2 --no-print-directory ci-function ci-layout
 
 ci-function: model-test cases-check fourstate fourstate-fault function
 
+# the top takes its tile views from the placed tile, so the levels run one after the other
+ci-layout:
+	$(MAKE) --no-print-directory ci-tile
+	$(MAKE) --no-print-directory ci-top
+
 ci-tile: tile-place tile-check tile-faults tile-early
 
-ci-top:
+ci-top: top-early top-faults
 
 model-test:
 	python3 model/cpr_model.py --self-test

@@ -71,7 +71,10 @@ set_output_delay {*}$apb_outside -min 0 [get_ports {scan_out[7]}]
 # scan_en reaches the flip-flops of both clocks, so it is timed against both. Its paths into the other clock's
 # flip-flops fall under the crossing bound of 888 ps below, so it gets half the functional core period in every
 # mode, not half the shift period.
-set scan_enable_budget 444
+# In the flow mode scan_en is free only so that repair sees the shift paths and their hold. It never switches at the
+# functional rate, and the tiles' own constraints already give their scan_en pins half the period, so the top's
+# part is given the rest and starts at the port.
+set scan_enable_budget [dict get {func 444 shift 444 flow 0} $cpr_mode]
 set_input_delay {*}$core_outside -max $scan_enable_budget [get_ports scan_en]
 set_input_delay {*}$core_outside -min 0 [get_ports scan_en]
 set_input_delay {*}$apb_outside -max $scan_enable_budget [get_ports scan_en] -add_delay
@@ -81,12 +84,12 @@ set_input_delay {*}$apb_outside -min 0 [get_ports scan_en] -add_delay
 set_input_delay {*}$core_outside 0 [get_ports rst_n]
 set_input_delay {*}$apb_outside 0 [get_ports presetn]
 # rst_n asserts asynchronously and is released through the core's reset synchronizer, so its paths to the
-# synchronizer and to the c_open flag keep a bound of one core period instead of a recovery check against clk.
+# synchronizer keep a bound of one core period instead of a recovery check against clk.
 set_max_delay -ignore_clock_latency -from [get_ports rst_n] 888
 # no removal check on the asynchronous core reset, for the same reason
 set_false_path -hold -from [get_ports rst_n]
 # presetn asserts asynchronously and is released through the pclk side's own synchronizer, so its paths to that
-# synchronizer and to the p_alive flag keep the same bound.
+# synchronizer keep the same bound.
 set_max_delay -ignore_clock_latency -from [get_ports presetn] 888
 # no removal check on the asynchronous APB reset
 set_false_path -hold -from [get_ports presetn]

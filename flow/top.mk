@@ -130,3 +130,15 @@ top-faults: $(TOP_RESULTS)/3_place.odb $(TOP_OBJECTS)/vars.tcl
 		echo "FAULT MISSED geometry: a strip of 5.0 um, no whole number of rows, passed"; status=1; \
 	else echo "fault caught geometry: $$(grep -m1 Error $(TOP_FAULTS)/geometry.log)"; fi; \
 	exit $$status
+
+# stable names for sign-off: the current tile views and the top's netlist
+.PHONY: top-links top-early
+
+top-links: $(TOP_TILE_VIEWS)/views.done $(TOP_SYNTH)/synth.done
+	mkdir -p build/views build/flow/cpr_top/current
+	ln -sfn $(abspath $(TOP_TILE_VIEWS)) build/views/cpr_tile
+	ln -sfn $(abspath $(TOP_SYNTH)/1_2_yosys.v) build/flow/cpr_top/current/synth.v
+
+# The early run reads the floorplan, which already holds the scan flip-flops that the shift constraints name.
+top-early: top-links $(TOP_RESULTS)/2_floorplan.odb
+	signoff run signoff/cpr_top.toml --early $(TOP_RESULTS)/2_floorplan.odb
