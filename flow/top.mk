@@ -41,8 +41,10 @@ $(TOP_TILE_VIEW_WORK)/results/asap7/cpr_tile/views-%/views.done:
 # top level
 TOP_SYNTH_INPUTS = $(CPR_TOP_RTL) $(wildcard $(addsuffix /*.vh,$(CPR_TOP_INC))) flow/cpr_top/config.mk \
 	$(wildcard constraints/cpr_top*.sdc) scripts/top_rtl_files.py
-TOP_LAYOUT_INPUTS = $(TOP_SYNTH_INPUTS) flow/cpr_top/layout.mk $(wildcard flow/cpr_top/*.tcl) flow/common/pin_edge.tcl flow/common/wire_rc.tcl \
-	flow/common/place_repair.tcl flow/common/supply_connect.tcl
+# The hooks from the clock tree on are keyed with the routing stages, not here.
+TOP_ROUTE_SCRIPTS = flow/cpr_top/pre_cts.tcl flow/cpr_top/post_cts.tcl flow/cpr_top/final_report.tcl
+TOP_LAYOUT_INPUTS = $(TOP_SYNTH_INPUTS) flow/cpr_top/layout.mk $(filter-out $(TOP_ROUTE_SCRIPTS),$(wildcard flow/cpr_top/*.tcl)) \
+	flow/common/pin_edge.tcl flow/common/wire_rc.tcl flow/common/place_repair.tcl flow/common/supply_connect.tcl
 top_key = $(shell { echo '$(TOOL_VERSIONS) $(SYNTH_DONT_USE) $(FLOW_DONT_USE) $(unsign_expression) $(2)'; \
 	for file in $(1); do echo "== $$file"; cat $$file; done; } | sha256sum | cut -c1-12)
 TOP_SYNTH_KEY = $(eval TOP_SYNTH_KEY := synth-$(call top_key,$(TOP_SYNTH_INPUTS),$(TOP_TILE_VIEW_KEY)))$(TOP_SYNTH_KEY)
@@ -55,7 +57,7 @@ TOP_REPORTS = $(TOP_WORK)/reports/asap7/cpr_top/$(TOP_KEY)
 TOP_OBJECTS = $(TOP_WORK)/objects/asap7/cpr_top/$(TOP_KEY)
 
 orfs_top = $(MAKE) -j1 --no-print-directory -f $(FLOW_HOME)/Makefile \
-	DESIGN_CONFIG=flow/cpr_top/config.mk WORK_HOME=$(TOP_WORK) FLOW_VARIANT=$(1) \
+	DESIGN_CONFIG=$(or $(3),flow/cpr_top/config.mk) WORK_HOME=$(TOP_WORK) FLOW_VARIANT=$(1) \
 	NUM_CORES=$(TOP_CORES) CPR_TOP_RTL='$(CPR_TOP_RTL)' CPR_TOP_INC='$(CPR_TOP_INC)' CPR_TILE_VIEWS=$(TOP_TILE_VIEWS) \
 	DONT_USE_CELLS='$(if $(2),$(2),$(FLOW_DONT_USE))'
 
@@ -65,6 +67,7 @@ top-where:
 	@echo "tile views $(TOP_TILE_VIEWS) (from $(TOP_TILE_ODB))"
 	@echo "synthesis  $(TOP_SYNTH)"
 	@echo "layout     $(TOP_RESULTS)"
+	@echo "routing    $(TOP_ROUTE_RESULTS)"
 
 tile-abstract: $(TOP_TILE_VIEWS)/views.done
 
@@ -142,3 +145,83 @@ top-links: $(TOP_TILE_VIEWS)/views.done $(TOP_SYNTH)/synth.done
 # The early run reads the floorplan, which already holds the scan flip-flops that the shift constraints name.
 top-early: top-links $(TOP_RESULTS)/2_floorplan.odb
 	signoff run signoff/cpr_top.toml --early $(TOP_RESULTS)/2_floorplan.odb
+
+# clock tree to GDS
+# From the tree on, the flow reads flow/cpr_top/route.mk, and the stages run in a folder keyed by the placement and
+# by their own settings, so that a change to those reuses the placed top.
+TOP_ROUTE_INPUTS = flow/cpr_top/route.mk $(TOP_ROUTE_SCRIPTS) flow/common/post_cts.tcl
+TOP_ROUTE_KEY = $(eval TOP_ROUTE_KEY := $(TOP_KEY)-$(call top_key,$(TOP_ROUTE_INPUTS)))$(TOP_ROUTE_KEY)
+TOP_ROUTE_RESULTS = $(TOP_WORK)/results/asap7/cpr_top/$(TOP_ROUTE_KEY)
+TOP_ROUTE_LOGS = $(TOP_WORK)/logs/asap7/cpr_top/$(TOP_ROUTE_KEY)
+TOP_ROUTE_OBJECTS = $(TOP_WORK)/objects/asap7/cpr_top/$(TOP_ROUTE_KEY)
+
+# The tile's GDS comes from the same run as the database that its views were written from.
+TOP_TILE_GDS = $(patsubst %.odb,%.gds,$(TOP_TILE_ODB))
+orfs_top_route = $(call orfs_top,$(TOP_ROUTE_KEY),,flow/cpr_top/route.mk) CPR_TILE_GDS=$(abspath $(TOP_TILE_GDS))
+
+.PHONY: top-cts top-grt top-route top-final top-final-links top-report-route
+
+top-cts: $(TOP_ROUTE_RESULTS)/4_cts.odb
+top-grt: $(TOP_ROUTE_RESULTS)/5_1_grt.odb
+top-route: $(TOP_ROUTE_RESULTS)/5_route.odb
+top-final: $(TOP_ROUTE_RESULTS)/6_final.gds
+
+$(TOP_ROUTE_RESULTS)/3_place.odb: $(TOP_RESULTS)/3_place.odb
+	mkdir -p $(@D)
+	cp $(TOP_RESULTS)/1_synth.sdc $(TOP_RESULTS)/3_place.odb $(TOP_RESULTS)/3_place.sdc $(@D)/
+
+$(TOP_ROUTE_OBJECTS)/vars.tcl: $(TOP_ROUTE_RESULTS)/3_place.odb
+	$(orfs_top_route) vars
+
+$(TOP_ROUTE_RESULTS)/4_cts.odb: $(TOP_ROUTE_RESULTS)/3_place.odb
+	$(orfs_top_route) do-cts
+
+# Global routing stops with an error while any overflow remains, so a 5_1_grt.odb is free of overflow.
+$(TOP_ROUTE_RESULTS)/5_1_grt.odb: $(TOP_ROUTE_RESULTS)/4_cts.odb
+	$(orfs_top_route) do-5_1_grt
+
+# Detailed routing starts only from a global route that is nearly met. The tile gained 19 ps of setup from global
+# route to extraction.
+TOP_GRT_SETUP_FLOOR = -10
+TOP_GRT_HOLD_FLOOR = 0
+
+$(TOP_ROUTE_RESULTS)/5_route.odb: $(TOP_ROUTE_RESULTS)/5_1_grt.odb
+	$(PYTHON) scripts/check_global_route.py $(TOP_ROUTE_LOGS)/5_1_grt.json --setup-floor $(TOP_GRT_SETUP_FLOOR) \
+		--hold-floor $(TOP_GRT_HOLD_FLOOR)
+	$(orfs_top_route) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
+
+$(TOP_ROUTE_RESULTS)/6_final.odb: $(TOP_ROUTE_RESULTS)/5_route.odb
+	$(orfs_top_route) do-finish
+
+$(TOP_ROUTE_RESULTS)/6_final.gds: $(TOP_ROUTE_RESULTS)/6_final.odb
+	@test -s $(TOP_TILE_GDS) || { echo "top.mk: no tile GDS $(TOP_TILE_GDS)"; exit 1; }
+	$(orfs_top_route) do-gds
+
+# Sign-off reads the final files by stable names, which point into the current run's folders.
+TOP_FINAL = $(TOP_WORK)/current
+TOP_FINAL_FILES = 6_final.odb 6_final.gds 6_final.v 6_final.spef 6_final.sdc
+
+top-final-links: $(TOP_ROUTE_RESULTS)/6_final.gds top-links
+	@for file in $(TOP_FINAL_FILES); do \
+		test -s $(TOP_ROUTE_RESULTS)/$$file || { echo "top.mk: $(TOP_ROUTE_RESULTS)/$$file is missing"; exit 1; }; \
+		ln -sfn $(abspath $(TOP_ROUTE_RESULTS)/$$file) $(TOP_FINAL)/$$file; \
+	done
+	@echo "$(TOP_FINAL) -> $(TOP_ROUTE_RESULTS)"
+
+# figures with one corner loaded, after the tree, at global route and from the final extraction
+TOP_ROUTE_EXCERPT = $(TOP_WORK)/reports_excerpt/$(TOP_ROUTE_KEY)
+TOP_REPORT_RUNS = 4_cts:placement:slow 4_cts:placement:fast 5_1_grt:global_routing:slow 5_1_grt:global_routing:fast \
+	6_final:spef:slow 6_final:spef:fast
+
+top-report-route: $(TOP_ROUTE_OBJECTS)/vars.tcl
+	@mkdir -p $(TOP_ROUTE_EXCERPT); for run in $(TOP_REPORT_RUNS); do \
+		stage=$${run%%:*}; corner=$${run##*:}; parasitics=$${run#*:}; parasitics=$${parasitics%:*}; \
+		test -s $(TOP_ROUTE_RESULTS)/$$stage.odb || continue; \
+		test $$parasitics = spef && parasitics=$(TOP_ROUTE_RESULTS)/6_final.spef; \
+		FLOW_HOME=$(FLOW_HOME) REPORT_VARS=$(TOP_ROUTE_OBJECTS)/vars.tcl REPORT_ODB=$(TOP_ROUTE_RESULTS)/$$stage.odb \
+		REPORT_SDC=constraints/cpr_top_func.sdc REPORT_CORNER=$$corner REPORT_PARASITICS=$$parasitics \
+		REPORT_OUT=$(TOP_ROUTE_EXCERPT)/$${stage}_$$corner \
+		$(OPENROAD) -no_splash -threads $(TOP_CORES) -exit scripts/report_top_clock.tcl \
+		> $(TOP_ROUTE_EXCERPT)/$${stage}_$$corner.log 2>&1 || { tail -5 $(TOP_ROUTE_EXCERPT)/$${stage}_$$corner.log; exit 1; }; \
+		cat $(TOP_ROUTE_EXCERPT)/$${stage}_$$corner/summary.txt; \
+	done

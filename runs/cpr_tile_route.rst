@@ -5,7 +5,7 @@ The tile was taken from its placed database through the clock tree, global and
 detailed routing to M6, filler cells and the GDS, and signed off whole. Two
 questions were settled on the way: whether the clock gates of the ring-weight
 file need a different tree, and why the first routed tile missed the static
-drop limit. The final run passes sign-off (``SIGNOFF PASS cpr_tile``, 26
+drop limit. The final run passes sign-off (``SIGNOFF PASS cpr_tile``, 27
 checks passed).
 
 Clock gates in the tree
@@ -89,7 +89,7 @@ final         +26.9 / +278.3  +39.6 / +16.2  19.3 / 13.3   186.0 / 109.0  0     
 After the tree, one endpoint missed setup by 6.3 ps, which global-route repair
 took back. TNS is zero wherever the worst slack is positive. Detailed routing ended with
 no violation, and sign-off's DRC found none beyond the rules that stock blocks
-also break (5,544 markers in 15 rules). Cell area is 2,637.9 um2 on a core of
+also break (5,809 markers in 15 rules). Cell area is 2,637.9 um2 on a core of
 4,151.7 um2, with 2.1% of the cells in SLVT. From synthesis to GDS the flow
 took 24 minutes on 8 threads, 14.5 of them in detailed routing.
 

@@ -15,6 +15,10 @@ level       key           stage              WNS (ps)   TNS (ps)    hold      ov
 cpr_tile    synth only    trial synthesis    n/a        n/a         n/a       n/a       n/a    13,018    `tile_trial.rst`_
 cpr_tile    e1fc1ff9ec35  global placement   -70.5      -6,914      +27.7     n/a       n/a    18,737    `tile_place.rst`_
 cpr_tile    e1fc1ff9ec35  placement, repair  +6.2       0           +27.9     n/a       n/a    18,765    `tile_place.rst`_
+cpr_tile    e1fc1ff9ec35  clock tree         -6.3       -6.3        +41.3     n/a       n/a    20,197    `cpr_tile_route.rst`_
+cpr_tile    e1fc1ff9ec35  global route       +7.3       0           +42.8     0         n/a    20,291    `cpr_tile_route.rst`_
+cpr_tile    e1fc1ff9ec35  final, drop 1.10%  +26.0      0           +41.2     0         0      20,291    `cpr_tile_route.rst`_
+cpr_tile    b329ca02599f  final, drop 0.72%  +26.9      0           +39.6     0         0      20,293    `cpr_tile_route.rst`_
 cpr_top     9ef70fa9cde5  global placement   -151.5     -170,029    -6.7      1,172     n/a    27,159    `top_place.rst`_
 cpr_top     9ef70fa9cde5  placement, repair  -20.2      -157        -7.6      n/a       n/a    27,172    `top_place.rst`_
 ==========  ============  =================  =========  ==========  ========  ========  =====  ========  ======================
@@ -25,4 +29,5 @@ ideal clocks and is repaired after it.
 
 .. _tile_trial.rst: tile_trial.rst
 .. _tile_place.rst: tile_place.rst
+.. _cpr_tile_route.rst: cpr_tile_route.rst
 .. _top_place.rst: top_place.rst

@@ -36,3 +36,16 @@ output_ns = [0.0, 5.0]
 driver = "BUFx2_ASAP7_75t_R"
 load_ff = 4
 against = "mean"
+
+# The flow's result folders are named by a hash of their inputs, so 'make tile-final-links' points these stable
+# paths at the current run.
+[files]
+synth = "build/flow/cpr_tile/final/1_2_yosys.v"
+odb = "build/flow/cpr_tile/final/6_final.odb"
+gds = "build/flow/cpr_tile/final/6_final.gds"
+
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "the flip-flops are swapped for scan flip-flops and stitched into four chains ahead of the floorplan, after synthesis; scan_out is tied low in the RTL"
