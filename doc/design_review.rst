@@ -105,7 +105,9 @@ Second review
        pins, and the clock gates' test enables are left free so that their
        clocks pass. A project check fails when any scan flip-flop has no clock
        in ``shift``.
-     - ``signoff`` timing in ``shift``, own clocked-register check
+     - ``signoff`` timing in ``shift``; ``scripts/check_placed.tcl`` in
+       ``shift`` (no unclocked register), with its planted fault
+       ``shift_port_case``
    * - R2
      - Swap, load, swap within one frame either deadlocked (the load waited
        for the second swap, which waited for the load) or merged the swaps so

@@ -500,3 +500,25 @@ and minimum logic lie along the pin edge.
 Tiles route up to M6 and the top up to M7. M8 and M9 carry the top's power
 grid. The static IR-drop limit of 3% is shared as 1.0% in the tile and 2.0% at
 the top.
+
+Main sizes
+~~~~~~~~~~
+
+The tile's core is sized from its placed cell area at 58% utilization and an
+aspect of 1.2 (taller than wide). The first placed tile had 2,462 um2 of cells,
+which gives a core of 58.9 x 70.5 um (4,152 um2). The clock tree and about
+1,100 hold buffers later raise the tile's utilization to about 64%.
+
+The top's outline follows from the tile by query. Two rows of tiles with a
+middle channel of at most 12 um, and north and south strips of 5.4 um, fix
+the height at 170.6 um. Four tiles a row with 4.3 um between neighbours and a
+west band of 8.7 um take 268 um of the width, and the 2:1 outline (341.3 um)
+leaves an east band of 73 um. That band holds the two delay SRAMs (8.36 x 28
+um) and the profile SRAM (8.36 x 42 um), each with about 10 um clear on its
+pin edge, and about 19,000 cells of de-rotation, slicing, selector and control
+logic at a local density near 60%.
+
+The port budgets of the tile give half of the period (444 ps) to the top's
+side of every tile pin, since every tile input is launched by a channel
+register of the top and every output is captured by a top register. The
+tile keeps 888 - 444 - 25 = 419 ps for its pin buffer and register.
