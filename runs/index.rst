@@ -21,10 +21,13 @@ cpr_tile    e1fc1ff9ec35  final, drop 1.10%  +26.0      0           +41.2     0 
 cpr_tile    b329ca02599f  final, drop 0.72%  +26.9      0           +39.6     0         0      20,293    `cpr_tile_route.rst`_
 cpr_top     9ef70fa9cde5  global placement   -151.5     -170,029    -6.7      1,172     n/a    27,159    `top_place.rst`_
 cpr_top     9ef70fa9cde5  placement, repair  -20.2      -157        -7.6      n/a       n/a    27,172    `top_place.rst`_
+cpr_top     152443f733ef  global placement   +15.4      0           +1.4      698       n/a    27,400    `top_place.rst`_
+cpr_top     152443f733ef  placement, repair  +14.8      0           +1.3      0         n/a    27,421    `top_place.rst`_
 ==========  ============  =================  =========  ==========  ========  ========  =====  ========  ======================
 
 The top's overflow is the count of overflowing global-route cells in a trial
-global route after global placement. Hold before the clock tree is read with
+global route of that stage. The top's slacks are those of its ``func``
+constraints, read with the tile's Liberty view. Hold before the clock tree is read with
 ideal clocks and is repaired after it.
 
 .. _tile_trial.rst: tile_trial.rst
