@@ -56,7 +56,8 @@
   "model": "model/cpr_model.py",
   "macros": [
     "fakeregfile_64x64",
-    "fakeram7_256x32"
+    "fakeram7_256x32",
+    "cpr_tile"
   ],
   "platform": "asap7",
   "flow": {
