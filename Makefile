@@ -47,3 +47,4 @@ fourstate-fault:
 
 -include flow/flow.mk
 -include flow/top.mk
+-include flow/scan.mk
