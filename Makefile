@@ -48,3 +48,4 @@ fourstate-fault:
 -include flow/flow.mk
 -include flow/top.mk
 -include flow/scan.mk
+-include flow/flat.mk

@@ -132,6 +132,30 @@ top-faults: $(TOP_RESULTS)/3_place.odb $(TOP_OBJECTS)/vars.tcl
 		&& ! grep -q 'Error' $(TOP_FAULTS)/geometry.log; then \
 		echo "FAULT MISSED geometry: a strip of 5.0 um, no whole number of rows, passed"; status=1; \
 	else echo "fault caught geometry: $$(grep -m1 Error $(TOP_FAULTS)/geometry.log)"; fi; \
+	echo 'read_db $(TOP_RESULTS)/1_synth.odb' > $(TOP_FAULTS)/pre_cts.tcl; \
+	echo 'proc remove_sram {} { foreach inst [[ord::get_db_block] getInsts] { if {[[$$inst getMaster] getName] eq "fakeram7_256x32"} { odb::dbInst_destroy $$inst } } }' >> $(TOP_FAULTS)/pre_cts.tcl; \
+	echo 'remove_sram' >> $(TOP_FAULTS)/pre_cts.tcl; \
+	echo 'source flow/cpr_top/pre_cts.tcl' >> $(TOP_FAULTS)/pre_cts.tcl; \
+	if $(OPENROAD) -no_splash -exit $(TOP_FAULTS)/pre_cts.tcl > $(TOP_FAULTS)/pre_cts.log 2>&1 \
+		&& ! grep -q 'Error' $(TOP_FAULTS)/pre_cts.log; then \
+		echo "FAULT MISSED pre_cts: a top without its profile SRAM passed"; status=1; \
+	else echo "fault caught pre_cts: $$(grep -m1 Error $(TOP_FAULTS)/pre_cts.log)"; fi; \
+	echo 'read_db $(TOP_RESULTS)/3_place.odb' > $(TOP_FAULTS)/post_cts.tcl; \
+	echo 'source flow/cpr_top/post_cts.tcl' >> $(TOP_FAULTS)/post_cts.tcl; \
+	if $(OPENROAD) -no_splash -exit $(TOP_FAULTS)/post_cts.tcl > $(TOP_FAULTS)/post_cts.log 2>&1 \
+		&& ! grep -q 'Error' $(TOP_FAULTS)/post_cts.log; then \
+		echo "FAULT MISSED post_cts: a tree with no SRAM pins taken off passed"; status=1; \
+	else echo "fault caught post_cts: $$(grep -m1 Error $(TOP_FAULTS)/post_cts.log)"; fi; \
+	if FLOW_HOME=$(FLOW_HOME) REPORT_VARS=$(TOP_OBJECTS)/vars.tcl REPORT_ODB=$(TOP_RESULTS)/3_place.odb \
+		REPORT_SDC=constraints/cpr_top_func.sdc REPORT_CORNER=typical REPORT_PARASITICS=placement \
+		REPORT_OUT=$(TOP_FAULTS)/clock $(OPENROAD) -no_splash -exit scripts/report_top_clock.tcl \
+		> $(TOP_FAULTS)/clock.log 2>&1; then \
+		echo "FAULT MISSED report_top_clock: a corner without a tile view passed"; status=1; \
+	else echo "fault caught report_top_clock: $$(grep -m1 '^FAIL' $(TOP_FAULTS)/clock.log)"; fi; \
+	if $(PYTHON_EXE) scripts/top_layout_picture.py --gds $(TOP_FAULTS)/none.gds --out $(TOP_FAULTS)/none.png \
+		> $(TOP_FAULTS)/picture.log 2>&1; then \
+		echo "FAULT MISSED top_layout_picture: a missing GDS passed"; status=1; \
+	else echo "fault caught top_layout_picture: $$(tail -1 $(TOP_FAULTS)/picture.log)"; fi; \
 	exit $$status
 
 # stable names for sign-off: the current tile views and the top's netlist
@@ -216,7 +240,7 @@ TOP_REPORT_RUNS = 4_cts:placement:slow 4_cts:placement:fast 5_1_grt:global_routi
 top-report-route: $(TOP_ROUTE_OBJECTS)/vars.tcl
 	@mkdir -p $(TOP_ROUTE_EXCERPT); for run in $(TOP_REPORT_RUNS); do \
 		stage=$${run%%:*}; corner=$${run##*:}; parasitics=$${run#*:}; parasitics=$${parasitics%:*}; \
-		test -s $(TOP_ROUTE_RESULTS)/$$stage.odb || continue; \
+		test -s $(TOP_ROUTE_RESULTS)/$$stage.odb || { echo "== $$stage: not built yet"; continue; }; \
 		test $$parasitics = spef && parasitics=$(TOP_ROUTE_RESULTS)/6_final.spef; \
 		FLOW_HOME=$(FLOW_HOME) REPORT_VARS=$(TOP_ROUTE_OBJECTS)/vars.tcl REPORT_ODB=$(TOP_ROUTE_RESULTS)/$$stage.odb \
 		REPORT_SDC=constraints/cpr_top_func.sdc REPORT_CORNER=$$corner REPORT_PARASITICS=$$parasitics \

@@ -9,28 +9,33 @@ slow corner (SS, 0.63 V, 100 C) with 5% OCV and the clock uncertainty, with
 ideal clocks before the clock tree. Cell counts exclude fill and tap cells,
 and at the top also the tiles and SRAMs.
 
-==========  ============  =================  =========  ==========  ========  ========  =====  ========  ======================
-level       key           stage              WNS (ps)   TNS (ps)    hold      overflow  DRC    cells     record
-==========  ============  =================  =========  ==========  ========  ========  =====  ========  ======================
-cpr_tile    synth only    trial synthesis    n/a        n/a         n/a       n/a       n/a    13,018    `tile_trial.rst`_
-cpr_tile    e1fc1ff9ec35  global placement   -70.5      -6,914      +27.7     n/a       n/a    18,737    `tile_place.rst`_
-cpr_tile    e1fc1ff9ec35  placement, repair  +6.2       0           +27.9     n/a       n/a    18,765    `tile_place.rst`_
-cpr_tile    e1fc1ff9ec35  clock tree         -6.3       -6.3        +41.3     n/a       n/a    20,197    `cpr_tile_route.rst`_
-cpr_tile    e1fc1ff9ec35  global route       +7.3       0           +42.8     0         n/a    20,291    `cpr_tile_route.rst`_
-cpr_tile    e1fc1ff9ec35  final, drop 1.10%  +26.0      0           +41.2     0         0      20,291    `cpr_tile_route.rst`_
-cpr_tile    b329ca02599f  final, drop 0.72%  +26.9      0           +39.6     0         0      20,293    `cpr_tile_route.rst`_
-cpr_top     9ef70fa9cde5  global placement   -151.5     -170,029    -6.7      1,172     n/a    27,159    `top_place.rst`_
-cpr_top     9ef70fa9cde5  placement, repair  -20.2      -157        -7.6      n/a       n/a    27,172    `top_place.rst`_
-cpr_top     152443f733ef  global placement   +15.4      0           +1.4      698       n/a    27,400    `top_place.rst`_
-cpr_top     152443f733ef  placement, repair  +14.8      0           +1.3      0         n/a    27,421    `top_place.rst`_
-==========  ============  =================  =========  ==========  ========  ========  =====  ========  ======================
+==========  =========================  =================  =========  ==========  ========  ========  =====  ========  ======================
+level       key                        stage              WNS (ps)   TNS (ps)    hold      overflow  DRC    cells     record
+==========  =========================  =================  =========  ==========  ========  ========  =====  ========  ======================
+cpr_tile    synth only                 trial synthesis    n/a        n/a         n/a       n/a       n/a    13,018    `tile_trial.rst`_
+cpr_tile    e1fc1ff9ec35               global placement   -70.5      -6,914      +27.7     n/a       n/a    18,737    `tile_place.rst`_
+cpr_tile    e1fc1ff9ec35               placement, repair  +6.2       0           +27.9     n/a       n/a    18,765    `tile_place.rst`_
+cpr_tile    e1fc1ff9ec35               clock tree         -6.3       -6.3        +41.3     n/a       n/a    20,197    `cpr_tile_route.rst`_
+cpr_tile    e1fc1ff9ec35               global route       +7.3       0           +42.8     0         n/a    20,291    `cpr_tile_route.rst`_
+cpr_tile    e1fc1ff9ec35               final, drop 1.10%  +26.0      0           +41.2     0         0      20,291    `cpr_tile_route.rst`_
+cpr_tile    b329ca02599f               final, drop 0.72%  +26.9      0           +39.6     0         0      20,293    `cpr_tile_route.rst`_
+cpr_top     9ef70fa9cde5               global placement   -151.5     -170,029    -6.7      1,172     n/a    27,159    `top_place.rst`_
+cpr_top     9ef70fa9cde5               placement, repair  -20.2      -157        -7.6      n/a       n/a    27,172    `top_place.rst`_
+cpr_top     152443f733ef               global placement   +15.4      0           +1.4      698       n/a    27,400    `top_place.rst`_
+cpr_top     152443f733ef               placement, repair  +14.8      0           +1.3      0         n/a    27,421    `top_place.rst`_
+cpr_top     80c579306422-5ff077f6e60f  clock tree         +0.3       0           +44.7     n/a       n/a    30,547    `cpr_top_route.rst`_
+cpr_top     80c579306422-5ff077f6e60f  global route       +0.2       0           +44.6     0         n/a    30,841    `cpr_top_route.rst`_
+cpr_top     80c579306422-5ff077f6e60f  final, drop 8.27%  +20.6      0           +40.9     0         n/a    30,841    `cpr_top_route.rst`_
+==========  =========================  =================  =========  ==========  ========  ========  =====  ========  ======================
 
 The top's overflow is the count of overflowing global-route cells in a trial
 global route of that stage. The top's slacks are those of its ``func``
 constraints, read with the tile's Liberty view. Hold before the clock tree is read with
-ideal clocks and is repaired after it.
+ideal clocks and is repaired after it. From the clock tree on, the top's
+stages run in a folder keyed by the placement's key and their own.
 
 .. _tile_trial.rst: tile_trial.rst
 .. _tile_place.rst: tile_place.rst
 .. _cpr_tile_route.rst: cpr_tile_route.rst
 .. _top_place.rst: top_place.rst
+.. _cpr_top_route.rst: cpr_top_route.rst

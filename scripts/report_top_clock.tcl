@@ -1,6 +1,4 @@
-# Runs in openroad with one corner loaded, as sign-off times the top. REPORT_VARS is the flow's vars.tcl,
-# REPORT_ODB the database, REPORT_SDC the mode's constraints, REPORT_CORNER slow or fast, REPORT_PARASITICS
-# placement, global_routing or a SPEF file, and REPORT_OUT the folder for summary.txt and paths.txt.
+# Runs in openroad with one corner loaded, as sign-off times the top.
 source [file join [file dirname [info script]] clock_latency.tcl]
 
 proc corner_libraries {corner} {
@@ -18,13 +16,21 @@ proc tile_insertion {library} {
     close $stream
     set values {}
     foreach kind {min max} {
-        if {![regexp "timing_type : ${kind}_clock_tree_path;\\s*cell_rise\\(scalar\\) \\{\\s*values\\(\"(\[0-9.\]+)\"\\)" \
-                $text -> value]} {
+        set pattern [format {timing_type : %s_clock_tree_path;\s*cell_rise\(scalar\) \{\s*values\("([0-9.]+)"\)} $kind]
+        if {![regexp $pattern $text -> value]} {
             error "$library has no ${kind}_clock_tree_path"
         }
         lappend values $value
     }
     return [expr {([lindex $values 0] + [lindex $values 1]) / 2.0}]
+}
+
+proc read_parasitics {} {
+    switch $::env(REPORT_PARASITICS) {
+        placement { estimate_parasitics -placement }
+        global_routing { estimate_parasitics -global_routing }
+        default { read_spef $::env(REPORT_PARASITICS) }
+    }
 }
 
 proc mean {values} {
@@ -43,23 +49,26 @@ proc pin_latency {pin} {
 # latencies of the registers whose data come from the given ports, or whose outputs reach them
 proc port_registers {latencies ports direction} {
     if {$direction eq "in"} {
-        set cells [all_fanout -from $ports -endpoints_only -only_cells]
+        set paths [find_timing_paths -from $ports -path_delay max -group_path_count 100000 -endpoint_path_count 1]
     } else {
-        set cells [all_fanin -to $ports -startpoints_only -only_cells]
+        set paths [find_timing_paths -to $ports -path_delay max -group_path_count 100000 -endpoint_path_count 20 \
+            -unique_paths_to_endpoint]
     }
     set values {}
-    foreach cell $cells {
-        set name [get_full_name $cell]
-        foreach pin {CLK} {
-            if {[dict exists $latencies $name/$pin]} {
-                lappend values [dict get $latencies $name/$pin]
-            }
+    foreach path $paths {
+        if {$direction eq "in"} {
+            set cell [get_full_name [get_cells -of_objects [get_property $path endpoint]]]
+        } else {
+            set cell [get_full_name [get_cells -of_objects [get_property $path startpoint]]]
+        }
+        if {[dict exists $latencies $cell/CLK]} {
+            dict set values $cell [dict get $latencies $cell/CLK]
         }
     }
-    if {![llength $values]} {
+    if {![dict size $values]} {
         error "no register on the ports [get_full_name [lindex $ports 0]] and others"
     }
-    return $values
+    return [dict values $values]
 }
 
 proc run_report {} {
@@ -82,14 +91,13 @@ proc run_report {} {
         error "no tile view for the $corner corner"
     }
     read_db $::env(REPORT_ODB)
+    # The reference register of the port budgets is taken from the arrivals when the constraints are read, so the
+    # parasitics come first, and again after the constraints' loads.
+    source $::env(LAYER_PARASITICS_FILE)
+    read_parasitics
     set ::clock_tree_built 1
     read_sdc $::env(REPORT_SDC)
-    source $::env(LAYER_PARASITICS_FILE)
-    switch $::env(REPORT_PARASITICS) {
-        placement { estimate_parasitics -placement }
-        global_routing { estimate_parasitics -global_routing }
-        default { read_spef $::env(REPORT_PARASITICS) }
-    }
+    read_parasitics
     set_propagated_clock [all_clocks]
 
     # slack in ps; OpenSTA returns seconds
@@ -99,7 +107,19 @@ proc run_report {} {
     set hold_total [sta::time_sta_ui [sta::total_negative_slack_cmd min]]
 
     # clock arrivals
-    set latencies [register_latencies]
+    # The top's own clk registers only. The pclk tree is apart, and the tiles' clock pins count with their insertion
+    # further down.
+    set latencies {}
+    dict for {pin latency} [register_latencies] {
+        set cell [get_cells -of_objects [get_pins $pin]]
+        if {[get_property $cell ref_name] eq "cpr_tile"} continue
+        if {[get_name [get_property [get_pins $pin] clocks]] eq "clk"} {
+            dict set latencies $pin $latency
+        }
+    }
+    if {![dict size $latencies]} {
+        error "no register on clk"
+    }
     set registers [dict values $latencies]
     set register_mean [mean $registers]
     set insertion [tile_insertion $tile_library]
@@ -128,7 +148,7 @@ proc run_report {} {
         [expr {min(0, $setup_worst)}] $setup_total $setup_worst]
     puts $summary [format "hold            WNS %.1f ps, TNS %.1f ps (worst slack %.1f ps)" \
         [expr {min(0, $hold_worst)}] $hold_total $hold_worst]
-    puts $summary [format "top registers   %d, insertion %.1f to %.1f ps (mean %.1f), skew %.1f ps" \
+    puts $summary [format "clk registers   %d, insertion %.1f to %.1f ps (mean %.1f), skew %.1f ps" \
         [llength $registers] [tcl::mathfunc::min {*}$registers] [tcl::mathfunc::max {*}$registers] $register_mean \
         [expr {[tcl::mathfunc::max {*}$registers] - [tcl::mathfunc::min {*}$registers]}]]
     puts $summary [format "tile registers  %.1f to %.1f ps (pin arrival and %.1f ps inside)" \
@@ -145,6 +165,18 @@ proc run_report {} {
             [expr {[mean $values] - $register_mean}]]
     }
     close $summary
+
+    set order [lsort -real -stride 2 -index 1 $latencies]
+    set extremes [open [file join $::env(REPORT_OUT) registers.txt] w]
+    puts $extremes "earliest clk registers"
+    foreach {pin latency} [lrange $order 0 19] {
+        puts $extremes [format "%8.1f  %s" $latency $pin]
+    }
+    puts $extremes "latest clk registers"
+    foreach {pin latency} [lrange $order end-19 end] {
+        puts $extremes [format "%8.1f  %s" $latency $pin]
+    }
+    close $extremes
 
     set paths [file join $::env(REPORT_OUT) paths.txt]
     report_checks -path_delay max -group_path_count 5 -fields {slew cap fanout} -digits 1 > $paths

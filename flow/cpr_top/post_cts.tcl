@@ -85,4 +85,8 @@ foreach entry $::sram_clock_pins {
         [expr {$best_distance / double([$block getDbUnitsPerMicron])}]]
 }
 
+# The port budgets' reference register is the one nearest the mean arrival when the constraints are read, so the
+# wires are estimated first. Read without them, the constraints took a register about 30 ps from the fast corner's
+# mean.
+estimate_parasitics -placement
 source flow/common/post_cts.tcl
