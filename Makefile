@@ -49,3 +49,17 @@ fourstate-fault:
 -include flow/top.mk
 -include flow/scan.mk
 -include flow/flat.mk
+
+# Full sign-off from a clean checkout: every level to GDS, the command on each, then the project's own scripts.
+# Every step runs even when an earlier one fails, and the target fails at the end if any did.
+SIGNOFF_STEPS = tile-signoff tile-views tile-final-check top-signoff fourstate scan-tile scan-top flat-timing
+
+.PHONY: signoff top-signoff
+
+top-signoff: top-final-links
+	signoff run signoff/cpr_top.toml -j $(TOP_CORES)
+
+signoff:
+	@status=0; for step in $(SIGNOFF_STEPS); do \
+		echo "== make $$step"; $(MAKE) --no-print-directory $$step || { echo "== $$step failed"; status=1; }; \
+	done; exit $$status

@@ -68,17 +68,21 @@ set_input_delay {*}$apb_outside -min 0 [get_ports {scan_in[7]}]
 set_output_delay {*}$apb_outside -max [expr {0.5 * $apb_period}] [get_ports {scan_out[7]}]
 set_output_delay {*}$apb_outside -min 0 [get_ports {scan_out[7]}]
 
-# scan_en reaches the flip-flops of both clocks, so it is timed against both. Its paths into the other clock's
-# flip-flops fall under the crossing bound of 888 ps below, so it gets half the functional core period in every
-# mode, not half the shift period.
+# scan_en reaches the flip-flops of both clocks. Where it is timed against both, its paths into the other clock's
+# flip-flops fall under the crossing bound of 888 ps below, so it gets half the functional core period, not half
+# the shift period.
 # In the flow mode scan_en is free only so that repair sees the shift paths and their hold. It never switches at the
 # functional rate, and the tiles' own constraints already give their scan_en pins half the period, so the top's
 # part is given the rest and starts at the port.
 set scan_enable_budget [dict get {func 444 shift 444 flow 0} $cpr_mode]
 set_input_delay {*}$core_outside -max $scan_enable_budget [get_ports scan_en]
 set_input_delay {*}$core_outside -min 0 [get_ports scan_en]
-set_input_delay {*}$apb_outside -max $scan_enable_budget [get_ports scan_en] -add_delay
-set_input_delay {*}$apb_outside -min 0 [get_ports scan_en] -add_delay
+# In shift the tester drives scan_en with the shift clock, so there it is timed against clk alone. Its few paths
+# into the pclk registers then fall under the crossing bound, and the long ones into the tiles get the shift period.
+if {$cpr_mode ne "shift"} {
+    set_input_delay {*}$apb_outside -max $scan_enable_budget [get_ports scan_en] -add_delay
+    set_input_delay {*}$apb_outside -min 0 [get_ports scan_en] -add_delay
+}
 
 # resets
 set_input_delay {*}$core_outside 0 [get_ports rst_n]

@@ -9,8 +9,8 @@ its own (``80c579306422-5ff077f6e60f``), keyed by the placement and by the
 settings and hooks of the later stages, so a change to those reuses the
 placed top. Timing met at every stage, global routing had no overflow and
 detailed routing ended with no violation. Sign-off fails on the static drop,
-on one shift-mode setup path and on a few single pins, all of them on the
-pending list. DRC was not run.
+on one shift-mode setup path, on a few single pins and on one DRC rule, all
+of them on the pending list.
 
 Macros in the tree
 ------------------
@@ -87,7 +87,7 @@ configuration. The unread ``apb_paddr[1:0]`` are now listed, and the tiles'
 ``scan_en`` in the comparisons, after which structure, equiv and rtl pass.
 Run again in 632 s with the remaining misses on the pending list, it ended
 ``SIGNOFF PARTIAL cpr_top (not signed off): 24 passed; open: ir, slack,
-clocks, electrical, record``, with DRC not run. The open items::
+clocks, electrical, record``, with DRC left out. The open items::
 
     FAIL  ir     fail drop/VDD: 8.271 % (at most 2), 57.9 mV at u_delay_buffer/u_ram_south/u_macro (275.692, 15.192)
                  fail drop/VSS: 12.072 % (at most 2), 84.5 mV at u_delay_buffer/u_ram_north/u_macro (275.692, 155.472)
@@ -106,8 +106,11 @@ over the tile row. pdngen placed the pair 0.8 um below the strip's centre, so
 that strap started 0.09 um inside the north tiles and was cut there. A trial
 run of the drop alone, fed at every crossing of M9 with M8 of its net (93 VDD
 and 72 VSS points), still read 4.24% on VDD at the north delay SRAM and 3.71%
-on VSS at a clock buffer under the missing strap. The M8 and M7 mesh over the
-east band is therefore too sparse as well, and M8 pairs are needed at the M9
+on VSS at a clock buffer under the missing strap. The flow's own analysis in
+the final report, at the slow corner and with M8 and M9 at the near-zero
+resistance that set_layer_rc leaves there, read a worst drop of 63.9 mV on
+VDD and 64.0 mV on VSS. The M8 and M7 mesh over the east band is therefore
+too sparse as well, and M8 pairs are needed at the M9
 pitch across the east band and the channels, besides those under the bump
 rows. These are grid faults and need a new floorplan.
 
@@ -118,13 +121,19 @@ leaves 172 ps for a net that reaches the far tiles after 312 ps, while the
 flow constraints give the top's part the whole period, so repair never saw
 the path.
 
-The unbuffered scan ports were tied or open when the ports were buffered, and
-the scan stitching after global placement joins them straight to the chains.
+The three unbuffered scan ports already meet their flip-flops directly in the
+placed database. The scan outputs are tied low in the RTL, and the stitching
+after global placement joins the ports to the chains without a buffer.
 
 Not checked
 -----------
 
-- DRC was not run, since the other checks still fail.
+- DRC ran on its own, on 126 of the die's 630 windows, in 1,172 s. It found
+  81 markers of ``M7.W.2`` (M7 at most 640 nm wide horizontally), first at
+  (135.92, 78.41), on M9 straps about 1 um outside both tile rows. Only via
+  stacks under M9 put M7 there, so their M7 pads, as wide as the straps, are
+  the likely cause. This was not traced further.
+  52,157 further markers lie in 20 rules that stock blocks also break.
 - ``runs/signoff.csv`` has no row for the top yet, so record fails until the
   top passes and is recorded.
 - None of the fixes above (M8 pairs under the bump rows, the north pair's
