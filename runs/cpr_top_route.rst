@@ -140,3 +140,25 @@ Not checked
   offset, port buffers after stitching, a slew margin in the routing stages,
   the scan_en budget) has been made or run.
 - The skew and insertion in the table leave out the pclk tree (96 registers).
+
+Shift budget of scan_en
+-----------------------
+
+The shift constraints timed ``scan_en`` against both clocks, so its paths into
+the tiles fell under the 888 ps crossing bound from ``pclk``. In shift the
+tester drives ``scan_en`` with the shift clock, so the shift mode now times it
+against ``clk`` alone: its paths into the tiles get the 10 ns shift period and
+its few paths into the ``pclk`` registers stay under the crossing bound. A run
+of ``signoff --only sdc,constrained,exceptions,slack`` on the same layout
+(``80c579306422-5ff077f6e60f``) then passed slack in both modes at every
+corner:
+
+==========  ==============  ==============
+mode        setup at SS     hold at FF
+==========  ==============  ==============
+func        +20.6 ps        +12.4 ps
+shift       +414.6 ps       +12.4 ps
+==========  ==============  ==============
+
+The layout itself was not rebuilt with the new constraints, whose content key
+differs, so a rebuild by ``make signoff`` makes a new layout.
