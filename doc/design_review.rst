@@ -2,11 +2,11 @@ Design review
 =============
 
 The plan was reviewed against the requirements before design work started,
-and again later by a second reading of the plan. Each reviewer worked concrete
-cases through the plan and reported only faults with a failing case. Every
-finding below has been taken into the specification. The last column names
-the bench run, sign-off check or flow run that covers it. The bench runs are
-those of ``tb/cpr_tb.sv`` (``+test=NAME``).
+and again later in a second reading of the plan. Each finding below comes
+with a concrete failing case worked through the plan, and every finding has
+been taken into the specification. The last column names the bench run,
+sign-off check or flow run that covers it. The bench runs are those of
+``tb/cpr_tb.sv`` (``+test=NAME``).
 
 First review
 ------------
