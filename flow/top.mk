@@ -154,6 +154,12 @@ top-faults: $(TOP_RESULTS)/3_place.odb $(TOP_OBJECTS)/vars.tcl
 		> $(TOP_FAULTS)/clock.log 2>&1; then \
 		echo "FAULT MISSED report_top_clock: a corner without a tile view passed"; status=1; \
 	else echo "fault caught report_top_clock: $$(grep -m1 '^FAIL' $(TOP_FAULTS)/clock.log)"; fi; \
+	SCRIPTS_DIR=$(FLOW_HOME)/scripts REPORTS_DIR=$(TOP_FAULTS) ECO_ODB=$(TOP_RESULTS)/3_place.odb \
+		ECO_RESULTS=$(TOP_FAULTS) ECO_HOLD_MARGIN=5 CPR_SDC=constraints/cpr_top_flow.sdc CORNERS='slow fast' \
+		$(OPENROAD) -no_splash -exit scripts/top_eco.tcl > $(TOP_FAULTS)/eco.log 2>&1; \
+	if grep -q 'top_eco: ECO_SPEF is not set' $(TOP_FAULTS)/eco.log && test ! -e $(TOP_FAULTS)/6_1_fill.odb; then \
+		echo "fault caught top_eco: $$(grep -m1 Error $(TOP_FAULTS)/eco.log)"; \
+	else echo "FAULT MISSED top_eco: a repair without the route's parasitics went on"; status=1; fi; \
 	if $(PYTHON_EXE) scripts/top_layout_picture.py --gds $(TOP_FAULTS)/none.gds --out $(TOP_FAULTS)/none.png \
 		> $(TOP_FAULTS)/picture.log 2>&1; then \
 		echo "FAULT MISSED top_layout_picture: a missing GDS passed"; status=1; \
@@ -223,16 +229,47 @@ $(TOP_ROUTE_RESULTS)/6_final.gds: $(TOP_ROUTE_RESULTS)/6_final.odb
 	@test -s $(TOP_TILE_GDS) || { echo "top.mk: no tile GDS $(TOP_TILE_GDS)"; exit 1; }
 	$(orfs_top_route) do-gds
 
-# Sign-off reads the final files by stable names, which point into the current run's folders.
+# hold repair on the routed top
+# The last hold misses are mended on the routed database, in a folder keyed by the route and by the repair's own
+# script and margin. The repair writes 6_1_fill.odb there, and the flow's final report and GDS steps follow.
+TOP_ECO_HOLD_MARGIN = 5
+TOP_ECO_INPUTS = scripts/top_eco.tcl flow/common/wire_rc.tcl
+TOP_ECO_KEY = $(eval TOP_ECO_KEY := $(TOP_ROUTE_KEY)-eco-$(call top_key,$(TOP_ECO_INPUTS),$(TOP_ECO_HOLD_MARGIN)))$(TOP_ECO_KEY)
+TOP_ECO_RESULTS = $(TOP_WORK)/results/asap7/cpr_top/$(TOP_ECO_KEY)
+orfs_top_eco = $(call orfs_top,$(TOP_ECO_KEY),,flow/cpr_top/route.mk) CPR_TILE_GDS=$(abspath $(TOP_TILE_GDS))
+# the final top, which the checks and views below read
+TOP_FINAL_RESULTS = $(TOP_ECO_RESULTS)
+
+.PHONY: top-eco
+
+top-eco: $(TOP_ECO_RESULTS)/6_final.gds
+
+$(TOP_ECO_RESULTS)/6_1_fill.odb: $(TOP_ROUTE_RESULTS)/6_final.gds
+	mkdir -p $(@D) $(TOP_WORK)/logs/asap7/cpr_top/$(TOP_ECO_KEY) $(TOP_WORK)/reports/asap7/cpr_top/$(TOP_ECO_KEY)
+	cp $(TOP_ROUTE_RESULTS)/1_synth.sdc $(TOP_ROUTE_RESULTS)/5_route.sdc $(TOP_ROUTE_RESULTS)/6_1_fill.sdc $(@D)/
+	$(orfs_top_eco) RUN_SCRIPT=scripts/top_eco.tcl RUN_LOG_NAME_STEM=6_0_eco \
+		ECO_ODB=$(abspath $(TOP_ROUTE_RESULTS)/6_1_fill.odb) ECO_SPEF=$(abspath $(TOP_ROUTE_RESULTS)/6_final.spef) \
+		ECO_RESULTS=$(abspath $(@D)) ECO_HOLD_MARGIN=$(TOP_ECO_HOLD_MARGIN) run
+	@test -s $@ || { echo "top.mk: the hold repair wrote no $@"; exit 1; }
+
+$(TOP_ECO_RESULTS)/6_final.odb: $(TOP_ECO_RESULTS)/6_1_fill.odb
+	$(orfs_top_eco) do-6_final.sdc do-6_report
+
+$(TOP_ECO_RESULTS)/6_final.gds: $(TOP_ECO_RESULTS)/6_final.odb
+	@test -s $(TOP_TILE_GDS) || { echo "top.mk: no tile GDS $(TOP_TILE_GDS)"; exit 1; }
+	$(orfs_top_eco) do-gds
+
+# Sign-off reads the final files by stable names, which point into the current run's folders, those of the hold
+# repair.
 TOP_FINAL = $(TOP_WORK)/current
 TOP_FINAL_FILES = 6_final.odb 6_final.gds 6_final.v 6_final.spef 6_final.sdc
 
-top-final-links: $(TOP_ROUTE_RESULTS)/6_final.gds top-links
+top-final-links: $(TOP_ECO_RESULTS)/6_final.gds top-links
 	@for file in $(TOP_FINAL_FILES); do \
-		test -s $(TOP_ROUTE_RESULTS)/$$file || { echo "top.mk: $(TOP_ROUTE_RESULTS)/$$file is missing"; exit 1; }; \
-		ln -sfn $(abspath $(TOP_ROUTE_RESULTS)/$$file) $(TOP_FINAL)/$$file; \
+		test -s $(TOP_ECO_RESULTS)/$$file || { echo "top.mk: $(TOP_ECO_RESULTS)/$$file is missing"; exit 1; }; \
+		ln -sfn $(abspath $(TOP_ECO_RESULTS)/$$file) $(TOP_FINAL)/$$file; \
 	done
-	@echo "$(TOP_FINAL) -> $(TOP_ROUTE_RESULTS)"
+	@echo "$(TOP_FINAL) -> $(TOP_ECO_RESULTS)"
 
 # figures with one corner loaded, after the tree, at global route and from the final extraction
 TOP_ROUTE_EXCERPT = $(TOP_WORK)/reports_excerpt/$(TOP_ROUTE_KEY)
@@ -255,24 +292,24 @@ top-report-route: $(TOP_ROUTE_OBJECTS)/vars.tcl
 # The targets that sign-off doesn't measure, on the final top: outline, channels, layers and the top's own cells,
 # and the clock tree at both corners. The target fails after all of them have reported. It needs only the flow's
 # variables of the run, and checks the database and parasitics without building them, so that it can be pointed at
-# an earlier run with TOP_ROUTE_RESULTS and TOP_ROUTE_OBJECTS.
+# an earlier run with TOP_FINAL_RESULTS and TOP_ROUTE_OBJECTS.
 .PHONY: top-final-check top-final-faults
 
-TOP_CHECKS = $(TOP_WORK)/checks/$(notdir $(TOP_ROUTE_RESULTS))
+TOP_CHECKS = $(TOP_WORK)/checks/$(notdir $(TOP_FINAL_RESULTS))
 TOP_CHECK_CORNERS = slow fast
-TOP_FINAL_INPUTS = $(TOP_ROUTE_OBJECTS)/vars.tcl $(TOP_ROUTE_RESULTS)/6_final.odb $(TOP_ROUTE_RESULTS)/6_final.spef
+TOP_FINAL_INPUTS = $(TOP_ROUTE_OBJECTS)/vars.tcl $(TOP_FINAL_RESULTS)/6_final.odb $(TOP_FINAL_RESULTS)/6_final.spef
 
 top-final-check: $(TOP_ROUTE_OBJECTS)/vars.tcl
 	@for file in $(TOP_FINAL_INPUTS); do test -s $$file || { echo "top.mk: no $$file"; exit 1; }; done
 	@mkdir -p $(TOP_CHECKS); status=0; \
-	FLOW_HOME=$(FLOW_HOME) CHECK_VARS=$(TOP_ROUTE_OBJECTS)/vars.tcl CHECK_ODB=$(TOP_ROUTE_RESULTS)/6_final.odb \
+	FLOW_HOME=$(FLOW_HOME) CHECK_VARS=$(TOP_ROUTE_OBJECTS)/vars.tcl CHECK_ODB=$(TOP_FINAL_RESULTS)/6_final.odb \
 	CHECK_TARGETS=flow/cpr_top/targets.tcl CHECK_STAGE=final \
 	$(OPENROAD) -no_splash -threads $(TOP_CORES) -exit scripts/check_targets.tcl > $(TOP_CHECKS)/check_targets.log 2>&1 \
 	|| status=1; \
 	grep -E '^(FAIL|check_targets|outline|channels|layers|cells)' $(TOP_CHECKS)/check_targets.log; \
 	for corner in $(TOP_CHECK_CORNERS); do \
-		FLOW_HOME=$(FLOW_HOME) CHECK_VARS=$(TOP_ROUTE_OBJECTS)/vars.tcl CHECK_ODB=$(TOP_ROUTE_RESULTS)/6_final.odb \
-		CHECK_SPEF=$(TOP_ROUTE_RESULTS)/6_final.spef CHECK_SDC=constraints/cpr_top_func.sdc CHECK_CORNER=$$corner \
+		FLOW_HOME=$(FLOW_HOME) CHECK_VARS=$(TOP_ROUTE_OBJECTS)/vars.tcl CHECK_ODB=$(TOP_FINAL_RESULTS)/6_final.odb \
+		CHECK_SPEF=$(TOP_FINAL_RESULTS)/6_final.spef CHECK_SDC=constraints/cpr_top_func.sdc CHECK_CORNER=$$corner \
 		CHECK_TARGETS=flow/cpr_top/targets.tcl \
 		$(OPENROAD) -no_splash -threads $(TOP_CORES) -exit scripts/check_clock_tree.tcl \
 		> $(TOP_CHECKS)/check_clock_tree_$$corner.log 2>&1 || status=1; \
@@ -282,12 +319,12 @@ top-final-check: $(TOP_ROUTE_OBJECTS)/vars.tcl
 	exit $$status
 
 # each planted fault in a copy of the final top, its settings or its tile view must make one of those checks fail
-TOP_FINAL_FAULTS = $(TOP_WORK)/faults/$(notdir $(TOP_ROUTE_RESULTS))-final
+TOP_FINAL_FAULTS = $(TOP_WORK)/faults/$(notdir $(TOP_FINAL_RESULTS))-final
 
 top-final-faults: $(TOP_ROUTE_OBJECTS)/vars.tcl
 	@for file in $(TOP_FINAL_INPUTS); do test -s $$file || { echo "top.mk: no $$file"; exit 1; }; done
 	FLOW_HOME=$(FLOW_HOME) $(PYTHON) scripts/check_top_faults.py --vars $(TOP_ROUTE_OBJECTS)/vars.tcl \
-		--odb $(TOP_ROUTE_RESULTS)/6_final.odb --spef $(TOP_ROUTE_RESULTS)/6_final.spef \
+		--odb $(TOP_FINAL_RESULTS)/6_final.odb --spef $(TOP_FINAL_RESULTS)/6_final.spef \
 		--sdc constraints/cpr_top_func.sdc --targets flow/cpr_top/targets.tcl --work $(TOP_FINAL_FAULTS) \
 		--openroad $(OPENROAD) --threads $(TOP_CORES)
 
@@ -306,20 +343,20 @@ TOP_VIEW_TYPICAL_LIBS = $(FLOW_HOME)/platforms/asap7/lib/NLDM/fakeregfile_64x64.
 	$(FLOW_HOME)/platforms/asap7/lib/NLDM/fakeram7_256x32.lib $(TOP_TILE_VIEWS)/cpr_tile_typical.lib
 
 top-views: $(TOP_ROUTE_OBJECTS)/vars.tcl
-	@for file in $(TOP_FINAL_INPUTS) $(TOP_ROUTE_RESULTS)/6_final.gds $(TOP_ROUTE_RESULTS)/6_final.v; do \
+	@for file in $(TOP_FINAL_INPUTS) $(TOP_FINAL_RESULTS)/6_final.gds $(TOP_FINAL_RESULTS)/6_final.v; do \
 		test -s $$file || { echo "top.mk: no $$file"; exit 1; }; done
 	@rm -rf $(TOP_VIEWS); mkdir -p $(TOP_VIEWS)
 	@for corner in $(TOP_VIEW_CORNERS); do \
 		extra=; test $$corner = typical && extra='$(TOP_VIEW_TYPICAL_LIBS)'; \
-		FLOW_HOME=$(FLOW_HOME) VIEW_VARS=$(TOP_ROUTE_OBJECTS)/vars.tcl VIEW_ODB=$(TOP_ROUTE_RESULTS)/6_final.odb \
-		VIEW_SPEF=$(TOP_ROUTE_RESULTS)/6_final.spef VIEW_SDC=constraints/cpr_top_func.sdc VIEW_CORNER=$$corner \
+		FLOW_HOME=$(FLOW_HOME) VIEW_VARS=$(TOP_ROUTE_OBJECTS)/vars.tcl VIEW_ODB=$(TOP_FINAL_RESULTS)/6_final.odb \
+		VIEW_SPEF=$(TOP_FINAL_RESULTS)/6_final.spef VIEW_SDC=constraints/cpr_top_func.sdc VIEW_CORNER=$$corner \
 		VIEW_CELL=cpr_top VIEW_EXTRA_LIBS="$$extra" VIEW_IDEAL_INPUTS=1 VIEW_DIR=$(TOP_VIEWS) \
 		$(OPENROAD) -no_splash -exit scripts/tile_views.tcl > $(TOP_VIEWS)/views_$$corner.log 2>&1 \
 		|| { tail -5 $(TOP_VIEWS)/views_$$corner.log; exit 1; }; \
 		echo "$(TOP_VIEWS)/cpr_top_$$corner.lib"; \
 	done
-	cp $(TOP_ROUTE_RESULTS)/6_final.v $(TOP_VIEWS)/cpr_top.v
-	cp $(TOP_ROUTE_RESULTS)/6_final.spef $(TOP_VIEWS)/cpr_top.spef
-	cp $(TOP_ROUTE_RESULTS)/6_final.gds $(TOP_VIEWS)/cpr_top.gds
-	cp $(TOP_ROUTE_RESULTS)/6_final.sdc $(TOP_VIEWS)/cpr_top.sdc
-	echo "$(TOP_ROUTE_RESULTS)" > $(TOP_VIEWS)/views.done
+	cp $(TOP_FINAL_RESULTS)/6_final.v $(TOP_VIEWS)/cpr_top.v
+	cp $(TOP_FINAL_RESULTS)/6_final.spef $(TOP_VIEWS)/cpr_top.spef
+	cp $(TOP_FINAL_RESULTS)/6_final.gds $(TOP_VIEWS)/cpr_top.gds
+	cp $(TOP_FINAL_RESULTS)/6_final.sdc $(TOP_VIEWS)/cpr_top.sdc
+	echo "$(TOP_FINAL_RESULTS)" > $(TOP_VIEWS)/views.done

@@ -33,6 +33,14 @@ cpr_top     44affc83f289-71eda75f26f1  final, drop 1.84%  +20.7      0          
 cpr_top     44affc83f289-3f0cedcb47f5  clock tree         +1.1       0           +20.0     n/a       n/a    30,687    `cpr_top_grid.rst`_
 cpr_top     44affc83f289-3f0cedcb47f5  global route       +0.0       0           +18.7     0         n/a    31,184    `cpr_top_grid.rst`_
 cpr_top     44affc83f289-3f0cedcb47f5  final, drop 1.84%  +16.8      0           +3.8      0         0      31,184    `cpr_top_grid.rst`_
+cpr_top     44affc83f289-3fa82d05f4eb  final, clocks      n/a        n/a         n/a       0         n/a    n/a       `cpr_top_clock.rst`_
+cpr_top     44affc83f289-b8650e21aa63  clock tree         +1.1       0           +19.4     n/a       n/a    30,768    `cpr_top_clock.rst`_
+cpr_top     44affc83f289-b8650e21aa63  global route       +0.0       0           +15.9     0         n/a    31,285    `cpr_top_clock.rst`_
+cpr_top     44affc83f289-b8650e21aa63  final              +19.6      0           +0.8      0         n/a    31,285    `cpr_top_clock.rst`_
+cpr_top     44affc83f289-dadec2a1473a  clock tree         +5.5       0           +20.0     n/a       n/a    30,783    `cpr_top_clock.rst`_
+cpr_top     44affc83f289-dadec2a1473a  global route       -1.5       -3.1        +18.7     0         n/a    31,328    `cpr_top_clock.rst`_
+cpr_top     44affc83f289-dadec2a1473a  final              +27.0      0           -1.3      0         n/a    31,328    `cpr_top_clock.rst`_
+cpr_top     dadec2a1473a-eco-3de172ca  hold repair        +27.0      0           +7.1      0         0      31,329    `cpr_top_clock.rst`_
 ==========  =========================  =================  =========  ==========  ========  ========  =====  ========  ======================
 
 The top's overflow is the count of overflowing global-route cells in a trial
@@ -41,7 +49,10 @@ constraints, read with the tile's Liberty view. Hold before the clock tree is re
 ideal clocks and is repaired after it. From the clock tree on, the top's
 stages run in a folder keyed by the placement's key and their own.
 For the top runs from ``44affc83f289`` on, the final row gives sign-off's
-setup at SS and hold at FF. ``runs/rtl_freeze.rst`` records the RTL freeze.
+setup at SS and hold at FF. The run ``44affc83f289-3fa82d05f4eb`` was judged
+by sign-off's clocks check alone. The hold repair's key is short for
+``44affc83f289-dadec2a1473a-eco-3de172cad9b6``, a repair of the routed run
+``44affc83f289-dadec2a1473a``. ``runs/rtl_freeze.rst`` records the RTL freeze.
 
 .. _tile_trial.rst: tile_trial.rst
 .. _tile_place.rst: tile_place.rst
@@ -49,3 +60,4 @@ setup at SS and hold at FF. ``runs/rtl_freeze.rst`` records the RTL freeze.
 .. _top_place.rst: top_place.rst
 .. _cpr_top_route.rst: cpr_top_route.rst
 .. _cpr_top_grid.rst: cpr_top_grid.rst
+.. _cpr_top_clock.rst: cpr_top_clock.rst

@@ -1,6 +1,8 @@
 # SRAM clock pins back on the register tree
-# Each pin joins the leaf net whose buffer is nearest, so the SRAM is clocked with the registers around it. Leaves
-# that reach only the tiles' clock pins are left out.
+# Each SRAM gets a buffer of its own beside the buffer of the nearest register leaf, fed from the same net, so the
+# SRAM is clocked with the registers around it. Hung on the leaf itself, the wire to the SRAM's pins made that leaf
+# long, and its registers' clock pins reached 62 ps of slew at TT against 60. Leaves that reach only the tiles' clock
+# pins are left out.
 set block [ord::get_db_block]
 
 # Buffers below the clock root, including those that repair_clock_nets put on long wires (wire*)
@@ -55,6 +57,7 @@ proc leaf_driver {net} {
 if {![info exists ::sram_clock_pins] || [llength $::sram_clock_pins] != 5} {
     error "post_cts: the SRAM clock pins taken off before the tree are not known"
 }
+set sram_nets {}
 foreach entry $::sram_clock_pins {
     lassign $entry inst_name pin net_name
     set inst [$block findInst $inst_name]
@@ -62,11 +65,16 @@ foreach entry $::sram_clock_pins {
     if {$inst eq "NULL" || $root eq "NULL"} {
         error "post_cts: $inst_name or net $net_name is gone"
     }
+    set iterm [$inst findITerm $pin]
+    if {[dict exists $sram_nets $inst_name]} {
+        $iterm connect [dict get $sram_nets $inst_name]
+        utl::info FLW 922 "post_cts: $inst_name/$pin on [[dict get $sram_nets $inst_name] getName]"
+        continue
+    }
     set leaves [leaf_nets $root]
     if {![llength $leaves]} {
         error "post_cts: no leaf below $net_name for $inst_name/$pin"
     }
-    set iterm [$inst findITerm $pin]
     set box [$iterm getBBox]
     set x [expr {([$box xMin] + [$box xMax]) / 2}]
     set y [expr {([$box yMin] + [$box yMax]) / 2}]
@@ -81,9 +89,21 @@ foreach entry $::sram_clock_pins {
             set best_distance $distance
         }
     }
-    $iterm connect $best
-    utl::info FLW 922 [format "post_cts: %s/%s on %s, %.1f um from its buffer" $inst_name $pin [$best getName] \
-        [expr {$best_distance / double([$block getDbUnitsPerMicron])}]]
+
+    # own buffer beside the leaf's, placed legally by the detailed placement below
+    set leaf_buffer [leaf_driver $best]
+    set index [dict size $sram_nets]
+    set buffer [odb::dbInst_create $block [$leaf_buffer getMaster] clkbuf_sram_${index}_clk]
+    $buffer setLocation {*}[$leaf_buffer getLocation]
+    $buffer setPlacementStatus PLACED
+    set net [odb::dbNet_create $block clknet_sram_${index}_clk]
+    $net setSigType CLOCK
+    [$buffer findITerm A] connect [[$leaf_buffer findITerm A] getNet]
+    [$buffer findITerm Y] connect $net
+    $iterm connect $net
+    dict set sram_nets $inst_name $net
+    utl::info FLW 922 [format "post_cts: %s/%s on %s, beside %s %.1f um from the pin" $inst_name $pin [$net getName] \
+        [$leaf_buffer getName] [expr {$best_distance / double([$block getDbUnitsPerMicron])}]]
 }
 
 # port registers near the mean arrival
@@ -118,9 +138,11 @@ proc clk_latencies {on_clk} {
     return [list $own [expr {[tcl::mathop::+ {*}[dict values $own]] / double([dict size $own])}]]
 }
 
+# Sign-off holds every register on a timed port path of clk to the skew bar, the scan chains' ends and the reset
+# synchronizer included. scan_en is left out, since the flow's SDC leaves it free and it reaches every scan flop.
 set port_registers [lsort -unique [lmap cell [concat \
-    [get_fanin -to [get_ports out_*] -startpoints_only -only_cells -flat] \
-    [get_fanout -from [get_ports in_*] -endpoints_only -only_cells -flat]] {sta::sta_to_db_inst $cell}]]
+    [get_fanin -to [get_ports {out_* scan_out*}] -startpoints_only -only_cells -flat] \
+    [get_fanout -from [get_ports {in_* scan_in* rst_n}] -endpoints_only -only_cells -flat]] {sta::sta_to_db_inst $cell}]]
 
 lassign [clk_latencies $on_clk] own mean
 set late_leaves {}

@@ -11,7 +11,8 @@ slicer, the APB interface and the profile SRAM with its loader.
 
 ![routed top level](runs/cpr_top_layout.png)
 
-The picture shows the routed top (run `44affc83f289-3f0cedcb47f5`, drawn by
+The picture shows the routed top (run
+`44affc83f289-dadec2a1473a-eco-3de172cad9b6`, drawn by
 `scripts/top_layout_picture.py`): the eight tiles in two rows about the middle
 channel, the narrow west band on the left and the east band with the SRAMs on
 the right, under the M8 and M9 grid drawn as outlines. `runs/cpr_top_placed.png`
@@ -29,17 +30,21 @@ The RTL is frozen at commit `572ad6a` (`runs/rtl_freeze.rst`). From here on,
 an RTL change needs a reason from a report, a review finding or a failing
 test, named in its commit.
 
-`make signoff` ran whole on commit `5298d08` (66 minutes, record
-`runs/cpr_top_grid.rst`). `cpr_tile` is signed off: SIGNOFF PASS (run
-`b329ca02599f`, record `runs/cpr_tile_route.rst`), also when rebuilt from a
-clean checkout. `cpr_top` (run `44affc83f289-3f0cedcb47f5`) passed 28 checks
-and failed one item: a single register of 321 on port paths is 47.3 ps from
-the mean clock arrival at SS, against 44.4 ps. The design as a whole is
-therefore **not signed off**. The four-state reset check, the scan shift
-simulation of both final netlists and flat timing across the levels pass.
-The top's own target check misses its cell estimate and its clock skew and
-insertion bars. Every miss stands in `signoff/pending` with its figure and
-cause.
+Both levels give SIGNOFF PASS: `cpr_tile` in run `b329ca02599f` (record
+`runs/cpr_tile_route.rst`), also when rebuilt from a clean checkout, and
+`cpr_top` in run `44affc83f289-dadec2a1473a-eco-3de172cad9b6` (record
+`runs/cpr_top_clock.rst`), whose figures stand in `runs/signoff.csv`. The
+top's last rebuild takes the port registers from the scan ports and the
+reset too, gives each SRAM its own clock buffer, and mends one hold path on
+the routed database (`make top-eco`). The last whole `make signoff` ran on
+commit `5298d08`, before these changes (66 minutes, record
+`runs/cpr_top_grid.rst`); the four-state reset check, the scan shift
+simulation of both final netlists and flat timing passed there.
+
+Open: the top's own target check misses its cell estimate (31,329 placed
+against 19,000) and its clock skew (102.0 ps against 44 ps) and insertion
+(362.2 ps against 296 ps) bars, so `signoff/pending` is not empty. Each miss
+stands there with its figure and cause.
 
 Known weaknesses, found by the mutant runs of that sign-off: at the top, a
 delay-SRAM write enable stuck at 1 survives (writes on idle slots are never
@@ -50,8 +55,11 @@ simulation sees.
 
 ## Targets and results
 
-Figures are from `make signoff` on commit `5298d08`: tile run `b329ca02599f`,
-top run `44affc83f289-3f0cedcb47f5`.
+Tile figures are from `make signoff` on commit `5298d08` (run
+`b329ca02599f`). Top figures are from the sign-off run and `make
+top-final-check` of run `44affc83f289-dadec2a1473a-eco-3de172cad9b6`, on the
+commit that adds `make top-eco`; scan, four-state and flat-timing figures are
+from commit `5298d08` with the top run `44affc83f289-3f0cedcb47f5`.
 
 | target | required | measured | source |
 |---|---|---|---|
@@ -61,9 +69,10 @@ top run `44affc83f289-3f0cedcb47f5`.
 | mutants | 26 of 30, 14 of 20 control | top 96.7% of all, 100% of control; tile 100% and 90% | sign-off mutants |
 | tile setup at SS, 888 ps | slack >= 0 | +26.9 ps (func), +4.61 ns (shift) | tile sign-off |
 | tile hold at FF | slack >= 0 | +16.2 ps | tile sign-off |
-| top setup at SS, 888 ps | slack >= 0 | +16.8 ps (func), +374 ps (shift) | top sign-off |
-| top hold at FF | slack >= 0 | +3.8 ps (both modes) | top sign-off |
-| top port-register skew | within 44.4 ps of the mean | 47.3 ps, 1 of 321 over (**miss**) | top sign-off |
+| top setup at SS, 888 ps | slack >= 0 | +27.0 ps (func), +343 ps (shift) | top sign-off |
+| top hold at FF | slack >= 0 | +7.1 ps (both modes) | top sign-off |
+| top port-register skew | within 44.4 ps of the mean | 38.4 ps | top sign-off |
+| clock-pin slew at TT | at most 60 ps | tile 21.0 ps; top 25.8 ps | both sign-off runs |
 | flat timing across the levels | slack >= 0 | setup +17 ps (SS), hold +6 ps (FF), crossings +11 ps at least | `make flat-timing` |
 | tile static IR drop | at most 1.0% | 0.72% | tile sign-off |
 | top static IR drop | at most 2.0% | 0.995% VDD, 1.838% VSS | top sign-off |
@@ -72,10 +81,11 @@ top run `44affc83f289-3f0cedcb47f5`.
 | outline | about 2:1, west to east | 341.28 x 170.64 um, 2.00 | `make top-final-check` |
 | routing layers | tile to M6, top to M7 | tile signal to M6; top signal to M7, supply on M8 and M9 | both sign-off runs |
 | SLVT share | at most 32% | tile 2.1%, top 0.3% | target checks |
-| clock skew | at most 44 ps (own bar) | tile 19.3 ps; top 106.8 ps (**miss**) | target checks, SS |
+| clock skew | at most 44 ps (own bar) | tile 19.3 ps; top 102.0 ps (**miss**) | target checks, SS |
+| clock insertion | mean at most 296 ps (own bar) | top 362.2 ps (**miss**) | `make top-final-check`, SS |
 | DRC and LVS | clean | 0 judged markers and clean at both levels | sign-off drc, lvs |
 | tile size | about 26,000 cells (estimate) | 20,293 placed | tile sign-off |
-| top size | about 19,000 own cells (estimate) | 31,184 placed after routing (over the estimate) | top sign-off |
+| top size | about 19,000 own cells (estimate) | 31,329 placed after the hold repair (**miss** of the estimate; limit 38,000 holds) | `make top-final-check` |
 
 ## Tools
 
@@ -98,7 +108,8 @@ with its placement and target checks, their planted faults and
 `signoff run --early` on the placed tile, then the top's synthesis and
 floorplan with `signoff run --early` on the top floorplan.
 
-`make signoff` rebuilds both levels to GDS, runs the command on each and then
+`make signoff` rebuilds both levels to GDS, the top through its hold repair
+on the routed database (`make top-eco`), runs the command on each and then
 the project's own scripts (four-state reset check, scan shift simulation on
 both final netlists, flat timing, target checks). From a clean checkout it
 took 104 minutes on commit `76aefa4`, and 66 minutes on commit `5298d08` with
