@@ -493,7 +493,17 @@ east band           delay SRAMs with their pins toward the de-rotation,
 
 The core clock enters at the middle of the north edge and is distributed from
 the die centre, so that the west input registers and the east output
-registers sit near the mean clock arrival. Inside a tile the ring-weight file
+registers sit near the mean clock arrival. The top's tree is built with the
+SRAM clock pins taken off it and the tiles' clock pins clustered in column
+pairs. Each SRAM then gets a leaf buffer of its own beside the nearest
+register leaf, on the same parent net, so that it is clocked with the logic
+around it without lengthening that leaf. Every register on a timed port path
+of ``clk`` (``in_*``, ``scan_in``, ``rst_n``, ``out_*``, ``scan_out``) must lie
+within 44 ps (5% of the period) of the mean arrival. A leaf buffer that clocks
+such a register 25 ps late or more is fed from the level above its own, and a
+register still more than 30 ps off moves to a leaf nearby whose arrival is
+nearer the mean. Hold misses left after routing are repaired on the routed
+database with a margin of 5 ps. Inside a tile the ring-weight file
 sits in the middle with the rotation units around it, and the input, window
 and minimum logic lie along the pin edge.
 

@@ -100,6 +100,29 @@ repaired top (``make top-final-check``) still misses the cell estimate
 against 44 ps) and the mean insertion (362.2 ps against 296 ps). The cell
 counts are the top's own cells without fill, taps and macros.
 
+Third full run
+--------------
+
+``make signoff`` ran whole on commit ``3ca5832``, with the layouts already
+built, in 78 minutes. It failed only on the top's own target check.
+
+=========================  ===========================================
+step                       result
+=========================  ===========================================
+tile-signoff               SIGNOFF PASS cpr_tile (27 passed)
+tile-final-check           all targets held
+top-signoff                SIGNOFF PASS cpr_top (30 passed, record
+                           included)
+top-final-check            cells 31,329 against 19,000; skew 102.0 ps
+                           (SS) and 89.9 ps (FF); insertion 362.2 ps
+top-views                  written from the repaired top
+fourstate                  pass
+scan-tile                  SCAN PASS, 4 chains, 14 s
+scan-top                   SCAN PASS, 8 chains of 2,904 to 86, 1,312 s
+flat-timing                pass in all four runs: setup +17 ps (SS),
+                           hold +6 ps (FF), crossings +10 ps at least
+=========================  ===========================================
+
 Not checked
 -----------
 

@@ -36,10 +36,10 @@ Both levels give SIGNOFF PASS: `cpr_tile` in run `b329ca02599f` (record
 `runs/cpr_top_clock.rst`), whose figures stand in `runs/signoff.csv`. The
 top's last rebuild takes the port registers from the scan ports and the
 reset too, gives each SRAM its own clock buffer, and mends one hold path on
-the routed database (`make top-eco`). The last whole `make signoff` ran on
-commit `5298d08`, before these changes (66 minutes, record
-`runs/cpr_top_grid.rst`); the four-state reset check, the scan shift
-simulation of both final netlists and flat timing passed there.
+the routed database (`make top-eco`). `make signoff` ran whole on commit
+`3ca5832` (78 minutes with the layouts built, record `runs/cpr_top_clock.rst`):
+both sign-off runs passed, as did the four-state reset check, the scan shift
+simulation of both final netlists and flat timing across the levels.
 
 Open: the top's own target check misses its cell estimate (31,329 placed
 against 19,000) and its clock skew (102.0 ps against 44 ps) and insertion
@@ -55,11 +55,8 @@ simulation sees.
 
 ## Targets and results
 
-Tile figures are from `make signoff` on commit `5298d08` (run
-`b329ca02599f`). Top figures are from the sign-off run and `make
-top-final-check` of run `44affc83f289-dadec2a1473a-eco-3de172cad9b6`, on the
-commit that adds `make top-eco`; scan, four-state and flat-timing figures are
-from commit `5298d08` with the top run `44affc83f289-3f0cedcb47f5`.
+Figures are from `make signoff` on commit `3ca5832`: tile run
+`b329ca02599f`, top run `44affc83f289-dadec2a1473a-eco-3de172cad9b6`.
 
 | target | required | measured | source |
 |---|---|---|---|
@@ -73,7 +70,7 @@ from commit `5298d08` with the top run `44affc83f289-3f0cedcb47f5`.
 | top hold at FF | slack >= 0 | +7.1 ps (both modes) | top sign-off |
 | top port-register skew | within 44.4 ps of the mean | 38.4 ps | top sign-off |
 | clock-pin slew at TT | at most 60 ps | tile 21.0 ps; top 25.8 ps | both sign-off runs |
-| flat timing across the levels | slack >= 0 | setup +17 ps (SS), hold +6 ps (FF), crossings +11 ps at least | `make flat-timing` |
+| flat timing across the levels | slack >= 0 | setup +17 ps (SS), hold +6 ps (FF), crossings +10 ps at least | `make flat-timing` |
 | tile static IR drop | at most 1.0% | 0.72% | tile sign-off |
 | top static IR drop | at most 2.0% | 0.995% VDD, 1.838% VSS | top sign-off |
 | tile utilization | 58% | 58% at the floorplan, 64.1% after the tree and repair | tile sign-off, `make tile-final-check` |
@@ -112,11 +109,10 @@ floorplan with `signoff run --early` on the top floorplan.
 on the routed database (`make top-eco`), runs the command on each and then
 the project's own scripts (four-state reset check, scan shift simulation on
 both final netlists, flat timing, target checks). From a clean checkout it
-took 104 minutes on commit `76aefa4`, and 66 minutes on commit `5298d08` with
+took 104 minutes on commit `76aefa4`, and 78 minutes on commit `3ca5832` with
 the layouts already built.
 `make tile-views` and `make top-views` write the hand-off views of the final
 layouts, Liberty one corner a session (slow, typical, fast), with the LEF,
 netlist, SPEF, SDC and GDS, to `build/flow/cpr_tile/views` and
-`build/flow/cpr_top/views`. `make signoff` now runs both; the top's views of
-run `44affc83f289-3f0cedcb47f5` were written by hand after its sign-off run.
+`build/flow/cpr_top/views`. `make signoff` runs both.
 `make cases` regenerates `tests/cases` from `model/gen_cases.py`.
