@@ -123,8 +123,27 @@ flat-timing                pass in all four runs: setup +17 ps (SS),
                            hold +6 ps (FF), crossings +10 ps at least
 =========================  ===========================================
 
+Clean checkout
+--------------
+
+``make signoff`` from a clean checkout of ``3ca5832`` rebuilt the tile and
+the placed top to the same keys and the same placed database, and gave
+SIGNOFF PASS for both levels, the top with its record within bounds (setup
++27.0 ps at SS, hold +6.2 ps at FF, port skew 39.7 ps, clock-pin slew 33.8 ps
+at TT, 31,334 cells). The top's layout from the clock tree on was not the same
+as the one above. The clock hook sorts the port registers by their database
+handles, whose order follows memory addresses, so it fed other leaf buffers
+and moved other registers (``block_data[60]`` in place of ``block_data[42]``
+and so on). The repair then saw +1.4 ps before and +6.2 ps after, against
+-1.0 and +7.1 ps. Its scan and flat-timing steps had not finished when this
+record was written, so they are not counted here.
+
 Not checked
 -----------
 
 - The rebuilds from the clock tree on were judged by sign-off's timing and
   clock checks only. DRC, LVS and IR drop ran only on the repaired layout.
+- The clock hook's order is not repeatable, so a rebuild from the clock tree
+  on gives a layout that differs from the recorded one, within the record's
+  bounds in the one rebuild seen. Sorting the registers by name is the fix. It
+  was not made here, since it changes the route's key and needs a new run.

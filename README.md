@@ -46,6 +46,13 @@ against 19,000) and its clock skew (102.0 ps against 44 ps) and insertion
 (362.2 ps against 296 ps) bars, so `signoff/pending` is not empty. Each miss
 stands there with its figure and cause.
 
+The top's layout does not rebuild exactly from the clock tree on: the clock
+hook takes its port registers in an order that follows memory addresses. A
+`make signoff` from a clean checkout of `3ca5832` reached the same placed top
+and again gave SIGNOFF PASS at both levels, with the top's record within
+bounds (hold +6.2 ps against +7.1 ps), but a different routed layout
+(`runs/cpr_top_clock.rst`). The fix, sorting by name, needs a new top run.
+
 Known weaknesses, found by the mutant runs of that sign-off: at the top, a
 delay-SRAM write enable stuck at 1 survives (writes on idle slots are never
 read); in the tile, the resets of the window history and of `res_valid` are
