@@ -155,7 +155,7 @@ top-faults: $(TOP_RESULTS)/3_place.odb $(TOP_OBJECTS)/vars.tcl
 		echo "FAULT MISSED report_top_clock: a corner without a tile view passed"; status=1; \
 	else echo "fault caught report_top_clock: $$(grep -m1 '^FAIL' $(TOP_FAULTS)/clock.log)"; fi; \
 	SCRIPTS_DIR=$(FLOW_HOME)/scripts REPORTS_DIR=$(TOP_FAULTS) ECO_ODB=$(TOP_RESULTS)/3_place.odb \
-		ECO_RESULTS=$(TOP_FAULTS) ECO_HOLD_MARGIN=5 CPR_SDC=constraints/cpr_top_flow.sdc CORNERS='slow fast' \
+		ECO_RESULTS=$(TOP_FAULTS) ECO_HOLD_MARGIN=5 ECO_BALANCE=taps CPR_SDC=constraints/cpr_top_flow.sdc CORNERS='slow fast' \
 		$(OPENROAD) -no_splash -exit scripts/top_eco.tcl > $(TOP_FAULTS)/eco.log 2>&1; \
 	if grep -q 'top_eco: ECO_SPEF is not set' $(TOP_FAULTS)/eco.log && test ! -e $(TOP_FAULTS)/6_1_fill.odb; then \
 		echo "fault caught top_eco: $$(grep -m1 Error $(TOP_FAULTS)/eco.log)"; \
@@ -181,7 +181,7 @@ top-early: top-links $(TOP_RESULTS)/2_floorplan.odb
 # clock tree to GDS
 # From the tree on, the flow reads flow/cpr_top/route.mk, and the stages run in a folder keyed by the placement and
 # by their own settings, so that a change to those reuses the placed top.
-TOP_ROUTE_INPUTS = flow/cpr_top/route.mk $(TOP_ROUTE_SCRIPTS) flow/common/post_cts.tcl
+TOP_ROUTE_INPUTS = flow/cpr_top/route.mk $(TOP_ROUTE_SCRIPTS) flow/common/post_cts.tcl scripts/clock_latency.tcl scripts/clock_regions.tcl
 TOP_ROUTE_KEY = $(eval TOP_ROUTE_KEY := $(TOP_KEY)-$(call top_key,$(TOP_ROUTE_INPUTS)))$(TOP_ROUTE_KEY)
 TOP_ROUTE_RESULTS = $(TOP_WORK)/results/asap7/cpr_top/$(TOP_ROUTE_KEY)
 TOP_ROUTE_LOGS = $(TOP_WORK)/logs/asap7/cpr_top/$(TOP_ROUTE_KEY)
@@ -230,48 +230,62 @@ $(TOP_ROUTE_RESULTS)/6_final.gds: $(TOP_ROUTE_RESULTS)/6_final.odb
 	@test -s $(TOP_TILE_GDS) || { echo "top.mk: no tile GDS $(TOP_TILE_GDS)"; exit 1; }
 	$(orfs_top_route) do-gds
 
-# clock balance and hold repair on the routed top
-# The clock taps are balanced again on the route's own parasitics and the last hold misses are mended, in a folder
-# keyed by the route and by the repair's own script and margin. The repair writes 6_1_fill.odb there, and the flow's
-# final report and GDS steps follow.
+# clock balance and hold repair on the routed top, in two rounds
+# Each round reads a routed top and its extraction, balances the clock, mends the last hold misses and routes what it
+# changed, in a folder keyed by its input and by the repair's own scripts, balance and margin. It writes 6_1_fill.odb
+# there, and the flow's final report follows. The first round ('taps') works on the route: it sizes the taps and puts
+# buffers ahead of them, which its own session cannot read true, since a buffer added to an extracted net has no
+# parasitics. The second ('sizes') works on the first round's final extraction, where those buffers are extracted
+# too, and only resizes clock buffers, so that both its balance and its hold repair read the clock true.
 TOP_ECO_HOLD_MARGIN = 5
-TOP_ECO_INPUTS = scripts/top_eco.tcl flow/common/wire_rc.tcl
-TOP_ECO_KEY = $(eval TOP_ECO_KEY := $(TOP_ROUTE_KEY)-eco-$(call top_key,$(TOP_ECO_INPUTS),$(TOP_ECO_HOLD_MARGIN)))$(TOP_ECO_KEY)
+TOP_ECO_INPUTS = scripts/top_eco.tcl flow/common/wire_rc.tcl scripts/clock_latency.tcl scripts/clock_regions.tcl
+TOP_ECO_KEY = $(eval TOP_ECO_KEY := $(TOP_ROUTE_KEY)-eco-$(call top_key,$(TOP_ECO_INPUTS),$(TOP_ECO_HOLD_MARGIN) taps))$(TOP_ECO_KEY)
 TOP_ECO_RESULTS = $(TOP_WORK)/results/asap7/cpr_top/$(TOP_ECO_KEY)
-orfs_top_eco = $(call orfs_top,$(TOP_ECO_KEY),,flow/cpr_top/route.mk) CPR_TILE_GDS=$(abspath $(TOP_TILE_GDS))
+TOP_TRIM_KEY = $(eval TOP_TRIM_KEY := $(TOP_ECO_KEY)-trim-$(call top_key,$(TOP_ECO_INPUTS),$(TOP_ECO_HOLD_MARGIN) sizes))$(TOP_TRIM_KEY)
+TOP_TRIM_RESULTS = $(TOP_WORK)/results/asap7/cpr_top/$(TOP_TRIM_KEY)
+orfs_top_eco = $(call orfs_top,$(1),,flow/cpr_top/route.mk) CPR_TILE_GDS=$(abspath $(TOP_TILE_GDS))
 # the final top, which the checks and views below read
-TOP_FINAL_RESULTS = $(TOP_ECO_RESULTS)
+TOP_FINAL_RESULTS = $(TOP_TRIM_RESULTS)
+
+# a round: $(1) its key, $(2) its folder, $(3) the input folder, $(4) the input database, $(5) the balance
+# (the input folder's 6_final.odb comes with its 6_1_fill.odb)
+define top_eco_round
+$(2)/6_1_fill.odb: $(3)/6_final.odb
+	mkdir -p $$(@D) $(TOP_WORK)/logs/asap7/cpr_top/$(1) $(TOP_WORK)/reports/asap7/cpr_top/$(1)
+	cp $(3)/1_synth.sdc $(3)/5_route.sdc $(3)/6_1_fill.sdc $$(@D)/
+	$$(call orfs_top_eco,$(1)) RUN_SCRIPT=scripts/top_eco.tcl RUN_LOG_NAME_STEM=6_0_eco \
+		ECO_ODB=$$(abspath $(3)/$(4)) ECO_SPEF=$$(abspath $(3)/6_final.spef) \
+		ECO_RESULTS=$$(abspath $$(@D)) ECO_HOLD_MARGIN=$(TOP_ECO_HOLD_MARGIN) ECO_BALANCE=$(5) run
+	@test -s $$@ || { echo "top.mk: the hold repair wrote no $$@"; exit 1; }
+
+$(2)/6_final.odb: $(2)/6_1_fill.odb
+	$$(call orfs_top_eco,$(1)) do-6_final.sdc do-6_report
+endef
+$(eval $(call top_eco_round,$(TOP_ECO_KEY),$(TOP_ECO_RESULTS),$(TOP_ROUTE_RESULTS),6_1_fill.odb,taps))
+$(eval $(call top_eco_round,$(TOP_TRIM_KEY),$(TOP_TRIM_RESULTS),$(TOP_ECO_RESULTS),6_final.odb,sizes))
+
+# The route's own GDS is written before the first round, as a check that the routed top streams.
+$(TOP_ECO_RESULTS)/6_1_fill.odb: $(TOP_ROUTE_RESULTS)/6_final.gds
+
+$(TOP_TRIM_RESULTS)/6_final.gds: $(TOP_TRIM_RESULTS)/6_final.odb
+	@test -s $(TOP_TILE_GDS) || { echo "top.mk: no tile GDS $(TOP_TILE_GDS)"; exit 1; }
+	$(call orfs_top_eco,$(TOP_TRIM_KEY)) do-gds
 
 .PHONY: top-eco
 
-top-eco: $(TOP_ECO_RESULTS)/6_final.gds
-
-$(TOP_ECO_RESULTS)/6_1_fill.odb: $(TOP_ROUTE_RESULTS)/6_final.gds
-	mkdir -p $(@D) $(TOP_WORK)/logs/asap7/cpr_top/$(TOP_ECO_KEY) $(TOP_WORK)/reports/asap7/cpr_top/$(TOP_ECO_KEY)
-	cp $(TOP_ROUTE_RESULTS)/1_synth.sdc $(TOP_ROUTE_RESULTS)/5_route.sdc $(TOP_ROUTE_RESULTS)/6_1_fill.sdc $(@D)/
-	$(orfs_top_eco) RUN_SCRIPT=scripts/top_eco.tcl RUN_LOG_NAME_STEM=6_0_eco \
-		ECO_ODB=$(abspath $(TOP_ROUTE_RESULTS)/6_1_fill.odb) ECO_SPEF=$(abspath $(TOP_ROUTE_RESULTS)/6_final.spef) \
-		ECO_RESULTS=$(abspath $(@D)) ECO_HOLD_MARGIN=$(TOP_ECO_HOLD_MARGIN) run
-	@test -s $@ || { echo "top.mk: the hold repair wrote no $@"; exit 1; }
-
-$(TOP_ECO_RESULTS)/6_final.odb: $(TOP_ECO_RESULTS)/6_1_fill.odb
-	$(orfs_top_eco) do-6_final.sdc do-6_report
-
-$(TOP_ECO_RESULTS)/6_final.gds: $(TOP_ECO_RESULTS)/6_final.odb
-	@test -s $(TOP_TILE_GDS) || { echo "top.mk: no tile GDS $(TOP_TILE_GDS)"; exit 1; }
-	$(orfs_top_eco) do-gds
+top-eco: $(TOP_TRIM_RESULTS)/6_final.gds
 
 # Sign-off reads the final files by stable names, which point into the current run's folders, those of the hold
 # repair.
 TOP_FINAL = $(TOP_WORK)/current
 TOP_FINAL_FILES = 6_final.odb 6_final.gds 6_final.v 6_final.spef 6_final.sdc
 
-top-final-links: $(TOP_ECO_RESULTS)/6_final.gds top-links
+top-final-links: $(TOP_FINAL_RESULTS)/6_final.gds top-links
 	@for file in $(TOP_FINAL_FILES); do \
-		test -s $(TOP_ECO_RESULTS)/$$file || { echo "top.mk: $(TOP_ECO_RESULTS)/$$file is missing"; exit 1; }; \
-		ln -sfn $(abspath $(TOP_ECO_RESULTS)/$$file) $(TOP_FINAL)/$$file; \
+		test -s $(TOP_FINAL_RESULTS)/$$file || { echo "top.mk: $(TOP_FINAL_RESULTS)/$$file is missing"; exit 1; }; \
+		ln -sfn $(abspath $(TOP_FINAL_RESULTS)/$$file) $(TOP_FINAL)/$$file; \
 	done
-	@echo "$(TOP_FINAL) -> $(TOP_ECO_RESULTS)"
+	@echo "$(TOP_FINAL) -> $(TOP_FINAL_RESULTS)"
 
 # figures with one corner loaded, after the tree, at global route and from the final extraction
 TOP_ROUTE_EXCERPT = $(TOP_WORK)/reports_excerpt/$(TOP_ROUTE_KEY)
@@ -502,11 +516,12 @@ views-readback-faults:
 	FLOW_HOME=$(FLOW_HOME) $(PYTHON) scripts/view_readback_fault.py --level cpr_tile --views $(TILE_VIEWS) \
 		--work $(READBACK_WORK)/fault_cpr_tile --pin 'res_metric[0]' --group res_metric -- $(readback_tile) --corners slow
 
-# cells by class, unit and stage of the final top: placement, route and hold repair folders in order
+# cells by class, unit and stage of the final top: placement, route and both repair rounds' folders in order
 .PHONY: top-cells top-cells-faults
 TOP_CELLS = $(TOP_WORK)/cells/$(notdir $(TOP_FINAL_RESULTS))
-TOP_CELLS_RESULTS = $(TOP_RESULTS) $(TOP_ROUTE_RESULTS) $(TOP_FINAL_RESULTS)
-TOP_CELLS_LOGS = $(TOP_LOGS) $(TOP_ROUTE_LOGS) $(TOP_WORK)/logs/asap7/cpr_top/$(notdir $(TOP_FINAL_RESULTS))
+TOP_CELLS_RESULTS = $(TOP_RESULTS) $(TOP_ROUTE_RESULTS) $(TOP_ECO_RESULTS) $(TOP_FINAL_RESULTS)
+TOP_CELLS_LOGS = $(TOP_LOGS) $(TOP_ROUTE_LOGS) $(TOP_WORK)/logs/asap7/cpr_top/$(TOP_ECO_KEY) \
+	$(TOP_WORK)/logs/asap7/cpr_top/$(notdir $(TOP_FINAL_RESULTS))
 
 top-cells:
 	$(PYTHON) scripts/report_cells.py --level cpr_top --results $(TOP_CELLS_RESULTS) --logs $(TOP_CELLS_LOGS) \

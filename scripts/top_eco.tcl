@@ -1,11 +1,18 @@
 # Run by the flow's 'run' target with the top's routing configuration. Clock balance and hold repair on the routed top,
-# with the final extraction on every net that the repair leaves alone.
+# with the final extraction on every net that the repair leaves alone. ECO_BALANCE picks the balance: 'taps' sizes
+# the taps and puts buffers ahead of them (the first round, on the route), 'sizes' only resizes the clock buffers
+# that the tree already has (the second round, on the first round's extraction), since a resized cell keeps its
+# pins and so its parasitics, while a buffer added to an extracted net does not read true.
 source $::env(SCRIPTS_DIR)/util.tcl
 
-foreach name {ECO_ODB ECO_SPEF ECO_RESULTS ECO_HOLD_MARGIN CPR_SDC CORNERS} {
+foreach name {ECO_ODB ECO_SPEF ECO_RESULTS ECO_HOLD_MARGIN ECO_BALANCE CPR_SDC CORNERS} {
     if {![env_var_exists_and_non_empty $name]} {
         error "top_eco: $name is not set"
     }
+}
+
+if {$::env(ECO_BALANCE) ni {taps sizes}} {
+    error "top_eco: ECO_BALANCE is '$::env(ECO_BALANCE)', not taps or sizes"
 }
 
 source $::env(SCRIPTS_DIR)/read_liberty.tcl
@@ -13,10 +20,11 @@ read_db $::env(ECO_ODB)
 source flow/common/wire_rc.tcl
 set block [ord::get_db_block]
 
-# The clock hooks name a buffer's output net after the buffer, which a Verilog netlist cannot hold, since instances
-# and nets share one name space. Read back, the route's extraction left those nets without parasitics, and the trunk
-# then read about 55 ps too fast. Such nets take a suffix, and the extraction is read through a copy whose name map
-# gives its nets the new names. An extraction in this session instead left the router with broken wires.
+# A net named after its driver cannot be held by a Verilog netlist, since instances and nets share one name space,
+# and read back from the route's extraction it got no parasitics (the trunk then read about 55 ps too fast). The
+# clock hooks give their nets a suffix; any such net left takes it here, and the extraction is read through a copy
+# whose name map gives its nets the new names. An extraction in this session instead left the router with broken
+# wires.
 set renamed {}
 foreach inst [$block getInsts] {
     set net [$block findNet [$inst getName]]
@@ -52,13 +60,52 @@ unset text
 if {$mapped != [dict size $renamed]} {
     error "top_eco: $mapped of [dict size $renamed] renamed nets found in the name map of $::env(ECO_SPEF)"
 }
-set stream [open $::env(ECO_RESULTS)/6_0_eco.spef w]
-puts -nonewline $stream [join $lines "\n"]
-close $stream
+set ::spef_text [join $lines "\n"]
 unset lines
-foreach corner $::env(CORNERS) {
-    read_spef -corner $corner $::env(ECO_RESULTS)/6_0_eco.spef
+
+# The extraction is kept as text and read again whenever a buffer goes in ahead of a tap. The tap's input pin
+# leaves an extracted net there, which the timer would otherwise read without any parasitics, the trunk's or
+# spine's wire to the tap included. The new buffer sits where the tap is and takes the tap's pin on that net's
+# network; the short net from the buffer to the tap has none.
+proc spef_reference {name} {
+    set pattern [regsub -all {[][\\$.*+?(){}^|]} $name {\\&}]
+    if {[regexp -line "^\\*(\\d+) $pattern\$" $::spef_text -> index]} {
+        return "*$index"
+    }
+    return $name
 }
+
+proc spef_move_pin {net from to pin} {
+    set start [string first "*D_NET [spef_reference [$net getName]] " $::spef_text]
+    if {$start < 0} {
+        return 0
+    }
+    set end [string first "\n*END" $::spef_text $start]
+    if {$end < 0} {
+        error "top_eco: the extraction's net [$net getName] has no end"
+    }
+    set section [string range $::spef_text $start $end]
+    set from_pin "[spef_reference $from]:$pin"
+    set to_pin "[spef_reference $to]:$pin"
+    set moved [string map [list "$from_pin " "$to_pin " "$from_pin\n" "$to_pin\n"] $section]
+    if {$moved eq $section} {
+        error "top_eco: $from/$pin is not on the extraction's net [$net getName]"
+    }
+    set ::spef_text "[string range $::spef_text 0 [expr {$start - 1}]]$moved[string range $::spef_text [expr {$end + 1}] end]"
+    set ::spef_changed 1
+    return 1
+}
+
+proc spef_read {} {
+    set stream [open $::env(ECO_RESULTS)/6_0_eco.spef w]
+    puts -nonewline $stream $::spef_text
+    close $stream
+    foreach corner $::env(CORNERS) {
+        read_spef -corner $corner $::env(ECO_RESULTS)/6_0_eco.spef
+    }
+    set ::spef_changed 0
+}
+spef_read
 set ::clock_tree_built 1
 read_sdc $::env(CPR_SDC)
 set_propagated_clock [all_clocks]
@@ -83,56 +130,17 @@ proc worst_hold {} {
     return $worst
 }
 
-# clock taps balanced on the routed parasitics
-# The taps were balanced after the tree on estimated wires, which put the routed trunk and spine up to 35 ps away
-# from them in either direction. Each region's mean arrival at SS is taken again here, a tile's registers at the
-# arrival on its clock pin plus its own insertion delay, and BUFx2 buffers go in series ahead of every early tap
-# until it lies within 6 ps of the latest region, counting what the region's own buffers added in the round
-# before. A last buffer of a size between BUFx2 and BUFx8 takes up the remainder.
+# clock regions on the routed parasitics
+# Each region's mean arrival at SS is taken on the extraction, a tile's registers at the arrival on its clock pin
+# plus its own insertion delay.
 source scripts/clock_latency.tcl
+source scripts/clock_regions.tcl
 set tile_insertion [clock_tree_insertion $::env(CPR_TILE_VIEWS)/cpr_tile_slow.lib]
-
-proc sink_arrival {iterm} {
-    set name [[$iterm getInst] getName]/[[$iterm getMTerm] getName]
-    set arrival [get_property [sta::find_pin $name] arrival_max_rise]
-    if {$arrival eq ""} {
-        error "top_eco: $name has no clock arrival"
-    }
-    return $arrival
-}
-
-proc region_latency {tap tile_insertion} {
-    set arrivals {}
-    set pending [list [[[$tap getInst] findITerm Y] getNet]]
-    while {[llength $pending]} {
-        set pending [lassign $pending net]
-        foreach iterm [$net getITerms] {
-            if {![$iterm isInputSignal]} continue
-            set inst [$iterm getInst]
-            set master [$inst getMaster]
-            if {[string match BUF* [$master getName]]} {
-                if {[[$inst findITerm Y] getNet] ne "NULL"} {
-                    lappend pending [[$inst findITerm Y] getNet]
-                }
-            } elseif {[$master getName] eq "cpr_tile"} {
-                lappend arrivals [expr {[sink_arrival $iterm] + $tile_insertion}]
-            } elseif {[$master isSequential] || [$master isBlock]} {
-                lappend arrivals [sink_arrival $iterm]
-            }
-        }
-    }
-    if {![llength $arrivals]} {
-        error "top_eco: no clock sink behind [[$tap getInst] getName]"
-    }
-    return [expr {[tcl::mathop::+ {*}$arrivals] / double([llength $arrivals])}]
-}
-
-proc region_latencies {regions tile_insertion} {
-    set latency {}
-    dict for {region tap} $regions {
-        dict set latency $region [region_latency $tap $tile_insertion]
-    }
-    return $latency
+set regions [clock_regions]
+set latency [region_latencies $regions $tile_insertion]
+set target [tcl::mathfunc::max {*}[dict values $latency]]
+dict for {region value} $latency {
+    utl::info FLW 933 [format "top_eco: %s at %.1f ps before balancing" $region $value]
 }
 
 proc insert_pad {tap master name} {
@@ -143,6 +151,7 @@ proc insert_pad {tap master name} {
     $buffer setPlacementStatus PLACED
     set net [odb::dbNet_create $block ${name}_net]
     $net setSigType CLOCK
+    spef_move_pin [$tap getNet] [[$tap getInst] getName] $name A
     [$buffer findITerm A] connect [$tap getNet]
     [$buffer findITerm Y] connect $net
     $tap disconnect
@@ -150,102 +159,278 @@ proc insert_pad {tap master name} {
     return $buffer
 }
 
-set regions {}
-foreach inst [$block getInsts] {
-    if {[string match clk_tap_* [$inst getName]]} {
-        dict set regions [string range [$inst getName] 8 end] [$inst findITerm A]
+proc latencies_read {regions tile_insertion} {
+    if {$::spef_changed} {
+        spef_read
     }
+    return [region_latencies $regions $tile_insertion]
 }
-if {[dict size $regions] != 19} {
-    error "top_eco: found [dict size $regions] clock taps, not 19"
+
+# the clock buffers that feed a region alone: its tap and the buffers put ahead of it, from the tap upwards
+proc region_chain {tap} {
+    set cells [list [$tap getInst]]
+    set net [$tap getNet]
+    while {1} {
+        set driver ""
+        foreach iterm [$net getITerms] {
+            if {[$iterm isOutputSignal]} {
+                set driver [$iterm getInst]
+            }
+        }
+        if {$driver eq "" || ![regexp {^clk_(eco_)?pad_} [$driver getName]]} break
+        lappend cells $driver
+        set net [[$driver findITerm A] getNet]
+    }
+    return $cells
 }
-set latency [region_latencies $regions $tile_insertion]
-set target [tcl::mathfunc::max {*}[dict values $latency]]
-dict for {region value} $latency {
-    utl::info FLW 933 [format "top_eco: %s at %.1f ps before balancing" $region $value]
+
+# Every clock sink by group: a region's registers and tiles, and each SRAM on its own, with the buffers that feed
+# the group alone. Returns {group {cells arrivals}}.
+proc clock_groups {regions tile_insertion} {
+    set groups {}
+    dict for {region tap} $regions {
+        set arrivals {}
+        foreach sink [region_sinks $tap $tile_insertion] {
+            lassign $sink iterm arrival
+            set inst [$iterm getInst]
+            if {[[$inst getMaster] isBlock] && [[$inst getMaster] getName] ne "cpr_tile"} {
+                set driver ""
+                foreach other [[$iterm getNet] getITerms] {
+                    if {[$other isOutputSignal]} {
+                        set driver [$other getInst]
+                    }
+                }
+                set group sram_[$inst getName]
+                if {![dict exists $groups $group]} {
+                    dict set groups $group [list [list $driver] {}]
+                }
+                dict set groups $group [list [list $driver] [concat [lindex [dict get $groups $group] 1] $arrival]]
+            } else {
+                lappend arrivals $arrival
+            }
+        }
+        dict set groups $region [list [region_chain $tap] $arrivals]
+    }
+    return $groups
+}
+
+# Skew over every sink, a score that adds a tenth of the mean distance of the group means from their mean (so that
+# a step which narrows the groups without moving the extremes still counts), and the groups ordered by their latest
+# and by their earliest sink.
+proc clock_spread {groups} {
+    set lows {}
+    set highs {}
+    set means {}
+    dict for {group entry} $groups {
+        set arrivals [lindex $entry 1]
+        if {![llength $arrivals]} continue
+        lappend lows $group [tcl::mathfunc::min {*}$arrivals]
+        lappend highs $group [tcl::mathfunc::max {*}$arrivals]
+        lappend means [expr {[tcl::mathop::+ {*}$arrivals] / double([llength $arrivals])}]
+    }
+    set lows [lsort -real -increasing -stride 2 -index 1 $lows]
+    set highs [lsort -real -decreasing -stride 2 -index 1 $highs]
+    set spread [expr {[lindex $highs 1] - [lindex $lows 1]}]
+    set centre [expr {[tcl::mathop::+ {*}$means] / double([llength $means])}]
+    set distance 0.0
+    foreach mean $means {
+        set distance [expr {$distance + abs($mean - $centre)}]
+    }
+    set score [expr {$spread + 0.1 * $distance / [llength $means]}]
+    return [list $spread $score [dict keys $lows] [dict keys $highs]]
+}
+
+# worst slew at SS on a cell's output pin and on the pins that it drives
+proc output_slew {inst} {
+    set worst 0
+    set net [[$inst findITerm Y] getNet]
+    foreach iterm [$net getITerms] {
+        set pin [sta::find_pin [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]
+        foreach property {slew_max_rise slew_max_fall} {
+            set value [get_property $pin $property]
+            if {$value eq ""} {
+                error "top_eco: [get_full_name $pin] has no $property"
+            }
+            set worst [expr {max($worst, $value)}]
+        }
+    }
+    return $worst
 }
 
 remove_fillers
 global_route -start_incremental
 
-# The latest regions first get the strongest tap that brings them earlier, which lowers the target for the rest.
-set sizes {BUFx24_ASAP7_75t_L BUFx16f_ASAP7_75t_L BUFx12f_ASAP7_75t_L BUFx10_ASAP7_75t_L BUFx8_ASAP7_75t_L
-    BUFx6f_ASAP7_75t_L BUFx4f_ASAP7_75t_L}
-for {set round 0} {$round < 3} {incr round} {
-    set latest [lindex [lsort -real -decreasing -stride 2 -index 1 $latency] 0]
-    set tap_inst [[dict get $regions $latest] getInst]
-    set original [[$tap_inst getMaster] getName]
-    set best [list [dict get $latency $latest] $original]
-    foreach master $sizes {
-        $tap_inst swapMaster [[ord::get_db] findMaster $master]
-        set value [region_latency [dict get $regions $latest] $tile_insertion]
-        if {$value < [lindex $best 0] - 1} {
-            set best [list $value $master]
+set moved {}
+if {$::env(ECO_BALANCE) eq "taps"} {
+    # SRAM clock buffers beside their pins
+    # The tree's hook puts each SRAM's clock buffer beside the nearest leaf buffer, 18 to 28 um from the SRAM's clock
+    # pins on the macro's west edge. On the route's extraction of 5f0f7004144c-e1d65f0b7f64 that wire read 0.7 to 1.0
+    # kOhm, 48 to 101 ps of slew at SS, and the SRAMs' clock came 40 to 60 ps after the registers' and set the
+    # top's hold misses into them. Each buffer goes beside its pins, so that the long wire is its input, driven by
+    # the tree's buffer above. This session cannot read the new wires; the second round reads them extracted.
+    foreach inst [lsort -command {apply {{a b} {string compare [$a getName] [$b getName]}}} [$block getInsts]] {
+        if {![string match clkbuf_sram_*_clk [$inst getName]]} continue
+        set pins {}
+        foreach iterm [[[$inst findITerm Y] getNet] getITerms] {
+            if {[$iterm isInputSignal] && [[[$iterm getInst] getMaster] isBlock]} {
+                lappend pins $iterm
+            }
+        }
+        if {![llength $pins]} {
+            error "top_eco: [$inst getName] drives no SRAM clock pin"
+        }
+        set x ""
+        set y 0
+        foreach iterm $pins {
+            set box [$iterm getBBox]
+            if {$x eq "" || [$box xMin] < $x} {
+                set x [$box xMin]
+            }
+            incr y [expr {([$box yMin] + [$box yMax]) / 2}]
+        }
+        set y [expr {$y / [llength $pins]}]
+        lassign [$inst getLocation] old_x old_y
+        set new_x [expr {$x - [[$inst getMaster] getWidth]}]
+        $inst setLocation $new_x $y
+        dict set moved [$inst getName] 1
+        utl::info FLW 941 [format "top_eco: %s moved %.1f um to its SRAM's clock pins" [$inst getName] \
+            [expr {(abs($new_x - $old_x) + abs($y - $old_y)) / double([$block getDbUnitsPerMicron])}]]
+    }
+    if {[dict size $moved] != 3} {
+        error "top_eco: found [dict size $moved] SRAM clock buffers, not 3"
+    }
+
+    # The latest regions first get the strongest tap that brings them earlier, which lowers the target for the rest.
+    # BUFx2 buffers then go in series ahead of every early tap until it lies within 6 ps of the latest region,
+    # counting what the region's own buffers added in the round before. A last buffer of a size between BUFx2 and
+    # BUFx8 takes up the remainder.
+    set sizes {BUFx24_ASAP7_75t_L BUFx16f_ASAP7_75t_L BUFx12f_ASAP7_75t_L BUFx10_ASAP7_75t_L BUFx8_ASAP7_75t_L
+        BUFx6f_ASAP7_75t_L BUFx4f_ASAP7_75t_L}
+    for {set round 0} {$round < 3} {incr round} {
+        set latest [lindex [lsort -real -decreasing -stride 2 -index 1 $latency] 0]
+        set tap_inst [[dict get $regions $latest] getInst]
+        set original [[$tap_inst getMaster] getName]
+        set best [list [dict get $latency $latest] $original]
+        foreach master $sizes {
+            $tap_inst swapMaster [[ord::get_db] findMaster $master]
+            set value [region_latency [dict get $regions $latest] $tile_insertion]
+            if {$value < [lindex $best 0] - 1} {
+                set best [list $value $master]
+            }
+        }
+        $tap_inst swapMaster [[ord::get_db] findMaster [lindex $best 1]]
+        utl::info FLW 936 [format "top_eco: tap of %s from %s to %s, %.1f to %.1f ps" $latest $original [lindex $best 1] \
+            [dict get $latency $latest] [lindex $best 0]]
+        if {[lindex $best 1] eq $original} break
+        set latency [region_latencies $regions $tile_insertion]
+    }
+    set target [tcl::mathfunc::max {*}[dict values $latency]]
+
+    set padded 0
+    set step {}
+    for {set round 0} {$round < 4} {incr round} {
+        set added 0
+        set before_round $latency
+        set counts {}
+        dict for {region tap} $regions {
+            set gap [expr {$target - [dict get $latency $region]}]
+            set delay [expr {[dict exists $step $region] ? [dict get $step $region] : 22.0}]
+            set count [expr {int(($gap - 6) / $delay + 0.5)}]
+            if {$count < 1} continue
+            for {set index 0} {$index < $count} {incr index} {
+                insert_pad $tap BUFx2_ASAP7_75t_L clk_eco_pad_${region}_$padded
+                incr padded
+                incr added
+            }
+            dict set counts $region $count
+        }
+        if {!$added} break
+        set latency [latencies_read $regions $tile_insertion]
+        dict for {region count} $counts {
+            dict set step $region [expr {max(10.0, ([dict get $latency $region] - [dict get $before_round $region]) / $count)}]
         }
     }
-    $tap_inst swapMaster [[ord::get_db] findMaster [lindex $best 1]]
-    utl::info FLW 936 [format "top_eco: tap of %s from %s to %s, %.1f to %.1f ps" $latest $original [lindex $best 1] \
-        [dict get $latency $latest] [lindex $best 0]]
-    if {[lindex $best 1] eq $original} break
-    set latency [region_latencies $regions $tile_insertion]
-}
-set target [tcl::mathfunc::max {*}[dict values $latency]]
 
-set padded 0
-set step {}
-for {set round 0} {$round < 4} {incr round} {
-    set added 0
-    set before_round $latency
-    set counts {}
+    # last pad of a region still early, of the size that brings it nearest the target
+    set trims {BUFx8_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx4_ASAP7_75t_L BUFx3_ASAP7_75t_L BUFx2_ASAP7_75t_L}
     dict for {region tap} $regions {
         set gap [expr {$target - [dict get $latency $region]}]
-        set delay [expr {[dict exists $step $region] ? [dict get $step $region] : 22.0}]
-        set count [expr {int(($gap - 6) / $delay + 0.5)}]
-        if {$count < 1} continue
-        for {set index 0} {$index < $count} {incr index} {
-            insert_pad $tap BUFx2_ASAP7_75t_L clk_eco_pad_${region}_$padded
-            incr padded
-            incr added
+        if {$gap < 6} continue
+        set buffer [insert_pad $tap [lindex $trims 0] clk_eco_pad_${region}_$padded]
+        incr padded
+        if {$::spef_changed} {
+            spef_read
         }
-        dict set counts $region $count
-    }
-    if {!$added} break
-    set latency [region_latencies $regions $tile_insertion]
-    dict for {region count} $counts {
-        dict set step $region [expr {max(10.0, ([dict get $latency $region] - [dict get $before_round $region]) / $count)}]
-    }
-}
-
-# last pad of a region still early, of the size that brings it nearest the target
-set trims {BUFx8_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx4_ASAP7_75t_L BUFx3_ASAP7_75t_L BUFx2_ASAP7_75t_L}
-dict for {region tap} $regions {
-    set gap [expr {$target - [dict get $latency $region]}]
-    if {$gap < 6} continue
-    set buffer [insert_pad $tap [lindex $trims 0] clk_eco_pad_${region}_$padded]
-    incr padded
-    set best ""
-    foreach master $trims {
-        $buffer swapMaster [[ord::get_db] findMaster $master]
-        set value [region_latency $tap $tile_insertion]
-        if {$best eq "" || abs($target - $value) < [lindex $best 0]} {
-            set best [list [expr {abs($target - $value)}] $master $value]
+        set best ""
+        foreach master $trims {
+            $buffer swapMaster [[ord::get_db] findMaster $master]
+            set value [region_latency $tap $tile_insertion]
+            if {$best eq "" || abs($target - $value) < [lindex $best 0]} {
+                set best [list [expr {abs($target - $value)}] $master $value]
+            }
+        }
+        if {[lindex $best 0] < $gap} {
+            $buffer swapMaster [[ord::get_db] findMaster [lindex $best 1]]
+        } else {
+            set net [[$buffer findITerm Y] getNet]
+            spef_move_pin [[$buffer findITerm A] getNet] [$buffer getName] [[$tap getInst] getName] A
+            $tap disconnect
+            $tap connect [[$buffer findITerm A] getNet]
+            odb::dbInst_destroy $buffer
+            odb::dbNet_destroy $net
         }
     }
-    if {[lindex $best 0] < $gap} {
-        $buffer swapMaster [[ord::get_db] findMaster [lindex $best 1]]
-    } else {
-        set net [[$buffer findITerm Y] getNet]
-        $tap disconnect
-        $tap connect [[$buffer findITerm A] getNet]
-        odb::dbInst_destroy $buffer
-        odb::dbNet_destroy $net
+    utl::info FLW 935 "top_eco: $padded buffers ahead of the taps, target [format %.1f $target] ps"
+} else {
+    # The buffers that feed the two latest and the two earliest groups alone are resized, one cell a step and one
+    # size up or down, by the step that lowers the score most, as long as no pin that the cell drives passes 50 ps of
+    # slew at SS or the slew that it had (sign-off's clock slew bar is 60 ps at TT). The buffers' positions and wires
+    # stay, so every step reads the extraction true.
+    set sizes {BUFx2_ASAP7_75t_L BUFx3_ASAP7_75t_L BUFx4_ASAP7_75t_L BUFx4f_ASAP7_75t_L BUFx6f_ASAP7_75t_L
+        BUFx8_ASAP7_75t_L BUFx10_ASAP7_75t_L BUFx12f_ASAP7_75t_L BUFx16f_ASAP7_75t_L BUFx24_ASAP7_75t_L}
+    set slew_limit 50.0
+    set resized 0
+    set groups [clock_groups $regions $tile_insertion]
+    lassign [clock_spread $groups] spread score lows highs
+    utl::info FLW 940 [format "top_eco: skew %.1f ps at SS before resizing, earliest in %s, latest in %s" $spread \
+        [lindex $lows 0] [lindex $highs 0]]
+    for {set round 0} {$round < 16} {incr round} {
+        set best [list $score "" ""]
+        foreach group [lsort -unique [concat [lrange $lows 0 1] [lrange $highs 0 1]]] {
+            foreach inst [lindex [dict get $groups $group] 0] {
+                set original [[$inst getMaster] getName]
+                set index [lsearch -exact $sizes $original]
+                if {$index < 0} continue
+                set slew_bound [expr {max($slew_limit, [output_slew $inst])}]
+                foreach master [list [lindex $sizes [expr {$index - 1}]] [lindex $sizes [expr {$index + 1}]]] {
+                    if {$master eq ""} continue
+                    $inst swapMaster [[ord::get_db] findMaster $master]
+                    if {[output_slew $inst] <= $slew_bound} {
+                        set trial [lindex [clock_spread [clock_groups $regions $tile_insertion]] 1]
+                        if {$trial < [lindex $best 0] - 0.2} {
+                            set best [list $trial $inst $master]
+                        }
+                    }
+                }
+                $inst swapMaster [[ord::get_db] findMaster $original]
+            }
+        }
+        lassign $best value inst master
+        if {$inst eq ""} break
+        $inst swapMaster [[ord::get_db] findMaster $master]
+        incr resized
+        set groups [clock_groups $regions $tile_insertion]
+        set old_spread $spread
+        lassign [clock_spread $groups] spread score lows highs
+        utl::info FLW 938 [format "top_eco: %s to %s, skew %.1f to %.1f ps" [$inst getName] $master $old_spread $spread]
     }
+    utl::info FLW 939 [format "top_eco: %d clock buffers resized, skew %.1f ps at SS, earliest in %s, latest in %s" \
+        $resized $spread [lindex $lows 0] [lindex $highs 0]]
 }
-set latency [region_latencies $regions $tile_insertion]
+set latency [latencies_read $regions $tile_insertion]
 dict for {region value} $latency {
     utl::info FLW 934 [format "top_eco: %s at %.1f ps after balancing" $region $value]
 }
-utl::info FLW 935 "top_eco: $padded buffers ahead of the taps, target [format %.1f $target] ps"
 
 lassign [worst_hold] slack endpoint
 utl::info FLW 930 [format "top_eco: worst hold before the repair %.1f ps at %s" $slack $endpoint]
@@ -261,7 +446,8 @@ set locked {}
 set changed 0
 foreach inst [$block getInsts] {
     set name [$inst getName]
-    if {[dict exists $before $name] && [dict get $before $name] eq [[$inst getMaster] getName]} {
+    if {[dict exists $before $name] && [dict get $before $name] eq [[$inst getMaster] getName]
+        && ![dict exists $moved $name]} {
         if {[$inst getPlacementStatus] eq "PLACED"} {
             $inst setPlacementStatus LOCKED
             lappend locked $inst
@@ -276,7 +462,7 @@ foreach inst [$block getInsts] {
         }
     }
 }
-utl::info FLW 931 "top_eco: $changed cells added or resized, [dict size $touched] nets touched"
+utl::info FLW 931 "top_eco: $changed cells added, resized or moved, [dict size $touched] nets touched"
 
 detailed_placement
 foreach inst $locked {

@@ -1,9 +1,6 @@
 set block [ord::get_db_block]
 source scripts/clock_latency.tcl
-
-proc buffer_cell {inst} {
-    return [string match BUF* [[$inst getMaster] getName]]
-}
+source scripts/clock_regions.tcl
 
 proc register_leaf {net} {
     foreach iterm [$net getITerms] {
@@ -24,7 +21,7 @@ proc leaf_nets {root} {
         foreach iterm [$net getITerms] {
             if {![$iterm isInputSignal]} continue
             set inst [$iterm getInst]
-            if {![buffer_cell $inst]} continue
+            if {![clock_buffer_cell $inst]} continue
             foreach output [$inst getITerms] {
                 if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
                     lappend branches [$output getNet]
@@ -58,9 +55,9 @@ if {![info exists ::sram_clock_pins] || [llength $::sram_clock_pins] != 5} {
 }
 set east_leaves {}
 foreach region {east_south east_middle east_north} {
-    set root [$block findNet clk_tap_$region]
+    set root [$block findNet clk_tap_${region}_net]
     if {$root eq "NULL"} {
-        error "post_cts: no net clk_tap_$region"
+        error "post_cts: no net clk_tap_${region}_net"
     }
     lappend east_leaves {*}[leaf_nets $root]
 }
@@ -111,51 +108,7 @@ foreach entry $::sram_clock_pins {
 # A tile's registers are counted at the arrival on its clock pin plus the tile's own insertion delay from its slow
 # view.
 set tile_insertion [clock_tree_insertion $::env(CPR_TILE_VIEWS)/cpr_tile_slow.lib]
-set regions {}
-foreach inst [$block getInsts] {
-    if {[string match clk_tap_* [$inst getName]]} {
-        dict set regions [string range [$inst getName] 8 end] [$inst findITerm A]
-    }
-}
-if {[dict size $regions] != 19} {
-    error "post_cts: found [dict size $regions] clock taps, not 19"
-}
-
-proc sink_arrival {iterm} {
-    set name [[$iterm getInst] getName]/[[$iterm getMTerm] getName]
-    set arrival [get_property [sta::find_pin $name] arrival_max_rise]
-    if {$arrival eq ""} {
-        error "post_cts: $name has no clock arrival"
-    }
-    return $arrival
-}
-
-# late arrival at the slow corner of every clock sink behind a tap, in ps
-proc region_latency {tap tile_insertion} {
-    set arrivals {}
-    set pending [list [[[$tap getInst] findITerm Y] getNet]]
-    while {[llength $pending]} {
-        set pending [lassign $pending net]
-        foreach iterm [$net getITerms] {
-            if {![$iterm isInputSignal]} continue
-            set inst [$iterm getInst]
-            set master [$inst getMaster]
-            if {[buffer_cell $inst]} {
-                if {[[$inst findITerm Y] getNet] ne "NULL"} {
-                    lappend pending [[$inst findITerm Y] getNet]
-                }
-            } elseif {[$master getName] eq "cpr_tile"} {
-                lappend arrivals [expr {[sink_arrival $iterm] + $tile_insertion}]
-            } elseif {[$master isSequential] || [$master isBlock]} {
-                lappend arrivals [sink_arrival $iterm]
-            }
-        }
-    }
-    if {![llength $arrivals]} {
-        error "post_cts: no clock sink behind [[$tap getInst] getName]"
-    }
-    return [expr {[tcl::mathop::+ {*}$arrivals] / double([llength $arrivals])}]
-}
+set regions [clock_regions]
 
 # pad the early regions
 # Buffers go in series ahead of a region's tap until its mean arrival is within 8 ps of the latest region's before
@@ -197,7 +150,7 @@ for {set round 0} {$round < 6} {incr round} {
             set buffer [odb::dbInst_create $block $pad_master $name]
             $buffer setLocation $x $y
             $buffer setPlacementStatus PLACED
-            set net [odb::dbNet_create $block $name]
+            set net [odb::dbNet_create $block ${name}_net]
             $net setSigType CLOCK
             [$buffer findITerm A] connect [$tap getNet]
             [$buffer findITerm Y] connect $net

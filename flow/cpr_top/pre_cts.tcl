@@ -99,6 +99,8 @@ foreach region {west_south west_north east_south east_middle east_north strip_no
 # free site.
 set trunk_master [[ord::get_db] findMaster BUFx24_ASAP7_75t_L]
 set tap_master [[ord::get_db] findMaster BUFx16f_ASAP7_75t_L]
+# A buffer's output net takes its name with the suffix _net. Instances and nets share one name space in a Verilog
+# netlist, and a net named after its driver also lost its parasitics when the route's extraction was read back.
 proc place_clock_buffer {name master x y input} {
     set block [ord::get_db_block]
     set row_height [[[lindex [$block getRows] 0] getSite] getHeight]
@@ -109,7 +111,7 @@ proc place_clock_buffer {name master x y input} {
     set inst [odb::dbInst_create $block $master $name]
     $inst setLocation $x $y
     $inst setPlacementStatus PLACED
-    set net [odb::dbNet_create $block $name]
+    set net [odb::dbNet_create $block ${name}_net]
     $net setSigType CLOCK
     [$inst findITerm A] connect $input
     [$inst findITerm Y] connect $net
@@ -188,7 +190,7 @@ set ::env(CTS_ARGS) "$::env(CTS_ARGS) -clk_nets {$tap_nets pclk}"
 # about half of a minimum-spaced wire's. Twice the width as well broke the rect-only rule of M4 and M5 where the
 # wide wires met vias and the clock pin (six router violations that did not clear), so the width stays the layer's.
 create_ndr -name clock_trunk -spacing *2
-foreach name {clk clk_trunk_head clk_trunk_centre clk_spine_west clk_spine_east clk_riser_west clk_riser_east
-    clk_east_band} {
+foreach name {clk clk_trunk_head_net clk_trunk_centre_net clk_spine_west_net clk_spine_east_net clk_riser_west_net
+    clk_riser_east_net clk_east_band_net} {
     assign_ndr -ndr clock_trunk -net $name
 }
