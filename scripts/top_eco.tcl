@@ -300,6 +300,70 @@ if {$::env(ECO_BALANCE) eq "taps"} {
         error "top_eco: found [dict size $moved] SRAM clock buffers, not 3"
     }
 
+    # leaf nets split where their far registers see too much slew
+    # The builder's leaves take up to 60 registers within 80 um. In the east band, whose registers sit among the
+    # SRAMs, six such leaves of run 5f0f7004144c-dacb5aa5990c-eco-317768157c51-trim-ff8774bf64a3 reached 83 ps of
+    # slew at their farthest registers at TT against sign-off's 60, from buffers whose own output read 24 to 29 ps:
+    # the wire, not the driver. They read 67 to 85 ps at SS on the same extraction and no leaf under 60 ps at TT read
+    # more than 64 at SS, so every leaf with a register over 55 ps at SS keeps its nearer half of the registers, and
+    # the farther half goes to a BUFx12f at its centre, fed from the leaf buffer's own input. A sink moved off an
+    # extracted net leaves that net's parasitics as they were; the new buffer and its net read without wires here
+    # and extracted in the second round.
+    set split_nets {}
+    set leaves {}
+    foreach net [lsort -command {apply {{a b} {string compare [$a getName] [$b getName]}}} [$block getNets]] {
+        if {[$net getSigType] ne "CLOCK" || ![string match clknet_leaf_* [$net getName]]} continue
+        set worst 0
+        set sinks {}
+        set driver ""
+        foreach iterm [$net getITerms] {
+            if {[$iterm isOutputSignal]} {
+                set driver [$iterm getInst]
+            } elseif {[$iterm isInputSignal] && [[[$iterm getInst] getMaster] isSequential]} {
+                lappend sinks $iterm
+                set pin [sta::find_pin [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]
+                set worst [expr {max($worst, [get_property $pin slew_max_rise])}]
+            }
+        }
+        if {$worst > 55.0 && $driver ne "" && [llength $sinks] >= 4} {
+            lappend leaves [list $net $driver $sinks $worst]
+        }
+    }
+    foreach leaf $leaves {
+        lassign $leaf net driver sinks worst
+        lassign [$driver getLocation] driver_x driver_y
+        set ranked {}
+        foreach iterm $sinks {
+            lassign [[$iterm getInst] getLocation] x y
+            lappend ranked [list [expr {abs($x - $driver_x) + abs($y - $driver_y)}] $iterm]
+        }
+        set ranked [lsort -integer -index 0 $ranked]
+        set far [lrange $ranked [expr {[llength $ranked] / 2}] end]
+        set x 0
+        set y 0
+        foreach entry $far {
+            lassign [[[lindex $entry 1] getInst] getLocation] sink_x sink_y
+            incr x $sink_x
+            incr y $sink_y
+        }
+        set name clkbuf_split_[$net getName]
+        set buffer [odb::dbInst_create $block [[ord::get_db] findMaster BUFx12f_ASAP7_75t_L] $name]
+        $buffer setLocation [expr {$x / [llength $far]}] [expr {$y / [llength $far]}]
+        $buffer setPlacementStatus PLACED
+        set far_net [odb::dbNet_create $block ${name}_net]
+        $far_net setSigType CLOCK
+        [$buffer findITerm A] connect [[$driver findITerm A] getNet]
+        [$buffer findITerm Y] connect $far_net
+        foreach entry $far {
+            set iterm [lindex $entry 1]
+            $iterm disconnect
+            $iterm connect $far_net
+        }
+        dict set split_nets [$net getName] $net
+        utl::info FLW 942 [format "top_eco: %s split, %d of %d registers to %s (%.1f ps of slew at SS)" [$net getName] \
+            [llength $far] [llength $sinks] $name $worst]
+    }
+
     # The latest regions first get the strongest tap that brings them earlier, which lowers the target for the rest.
     # BUFx2 buffers then go in series ahead of every early tap until it lies within 6 ps of the latest region,
     # counting what the region's own buffers added in the round before. A last buffer of a size between BUFx2 and
@@ -442,6 +506,9 @@ repair_timing -setup -skip_pin_swap -skip_gate_cloning -verbose
 repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN) -skip_pin_swap -skip_gate_cloning -verbose
 
 set touched {}
+if {[info exists split_nets]} {
+    set touched $split_nets
+}
 set locked {}
 set changed 0
 foreach inst [$block getInsts] {
