@@ -582,7 +582,7 @@ and control logic at a local density near 60%.
 
 The planned sizes are those measured by class on the layouts at the new outline. The tile
 places 20,337 cells (no fill or taps) at four test phases, against a planned
-20,300. The top's own cells break down as follows.
+20,300. The top's own cells in its final layout break down as follows.
 
 =====================================================  ======
 class                                                  cells
@@ -593,9 +593,9 @@ inverters                                              2,545
 tie copies, one for each load of a kept module's tie   1,845
 port, scan port and timing-driven placement buffers    1,467
 setup and design-rule repair buffers and clones        82
-clock trunk, taps, leaf trees and balance buffers      309
-hold buffers                                           2,873
-total                                                  30,703
+clock trunk, taps, leaf trees, splits and balance      320
+hold buffers                                           2,932
+total                                                  30,773
 =====================================================  ======
 
 The top's planned size is therefore 30,700 cells, under the limit of 38,000.

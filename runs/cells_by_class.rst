@@ -271,24 +271,32 @@ At the new outline
 ------------------
 
 ``make tile-cells`` and ``make top-cells`` on the closed runs: tile
-``6b0aacb94d69`` and top ``5f0f7004144c``, ``5f0f7004144c-e1d65f0b7f64`` and
-its clock balance and hold repair ``-eco-213bbf22847a``.
+``6b0aacb94d69``; top ``5f0f7004144c``, ``5f0f7004144c-e1d65f0b7f64`` and its
+clock balance and hold repair ``-eco-213bbf22847a`` (top, first balance); and
+the final top ``5f0f7004144c-dacb5aa5990c-eco-0862a553647a-trim-ca583674ac91``
+(two repair rounds, the clock read true).
 
-======================================  ==========  ==========  ==========  ==========
-class                                   tile first  tile now    top first   top now
-======================================  ==========  ==========  ==========  ==========
-synthesized cells kept                  17,075      17,075      24,127      24,127
-tie copies                              8           8           1,845       1,845
-port and placement buffers              1,653       1,670       1,506       1,467
-setup and design-rule repair            179         210         81          82
-clock cells                             268         174         328         309
-hold buffers                            1,110       1,200       3,442       2,873
-total                                   20,293      20,337      31,329      30,703
-======================================  ==========  ==========  ==========  ==========
+======================================  ==========  ==========  ==========  ==========  ==========
+class                                   tile first  tile now    top first   top, first  top final
+                                                                            balance
+======================================  ==========  ==========  ==========  ==========  ==========
+synthesized cells kept                  17,075      17,075      24,127      24,127      24,127
+tie copies                              8           8           1,845       1,845       1,845
+port and placement buffers              1,653       1,670       1,506       1,467       1,467
+setup and design-rule repair            179         210         81          82          82
+clock cells                             268         174         328         309         320
+hold buffers                            1,110       1,200       3,442       2,873       2,932
+total                                   20,293      20,337      31,329      30,703      30,773
+======================================  ==========  ==========  ==========  ==========  ==========
 
-The designed clock took 569 hold buffers out of the top (17%), not more: 852
-of the 2,873 sit on the top's own port and scan registers and most of the
-rest on scan links, which the flow repairs to 20 ps like every other path.
+The final top's clock cells are 162 leaf and branch buffers, 68 load cells,
+58 trunk, tap and pad buffers, 3 SRAM clock buffers, 15 balance buffers and
+14 leaf split buffers; its hold buffers are 2,689 from the tree's repair, 184
+from global route and 59 from the first repair round. The designed clock
+took 569 hold buffers out of the top at the first balance (17%), and the
+final top holds 510 fewer than the builder's. At the first balance 852 of
+the 2,873 sat on the top's own port and scan registers and most of the rest
+on scan links (not counted again on the final top), which the flow repairs to 20 ps like every other path.
 The measured cuts above were not applied, and the planned sizes in the
 specification are the counts of these runs.
 

@@ -39,7 +39,11 @@ the minimum spacing.
 the nearest east band leaf and pads the early taps with BUFx2 buffers to the
 latest region, a tile column counting at its pin's arrival plus the tile's
 own insertion of 130.2 to 144.0 ps from its slow view. ``scripts/top_eco.tcl``
-repeats the balance on the route's own parasitics before the hold repair.
+balances again on the routed top in two rounds, each followed by a hold
+repair and an incremental route: the first on the route's extraction, which
+also moves each SRAM's clock buffer beside its pins and splits the east
+band's long leaves, the second, by resizing only, on the first round's
+extraction (section "Balance read true").
 
 Attempts
 --------
@@ -63,6 +67,8 @@ new outline, double-width trunk        CTS 326 to 344 ps; routed (``5f0f7004144c
 (``345adc4f6ba8``)                     violations on M4 and M5, of which three never cleared, so not kept
 new outline, double spacing only       CTS 355 to 374 ps; routed (``5f0f7004144c-e1d65f0b7f64``) clean
 (``e1d65f0b7f64``)
+new outline, nets named apart          the same tree with the hooks' nets renamed; routed clean; two repair
+(``dacb5aa5990c``)                     rounds read true, 30.1 / 27.4 ps of skew, 341.3 ps mean insertion
 =====================================  =========================================================================
 
 The hooks name each buffer's output net after the buffer, which the route's
@@ -76,9 +82,9 @@ ps. Sign-off's gate-level build refused that netlist (``Cannot add cell
 clk_east_band because a signal with the same name was already created``).
 With the nets renamed and the same layout extracted again
 (``-eco-60714c645049``), the top read 62.6 ps of skew at SS (58.6 ps at FF)
-and a mean insertion of 355.5 ps. The balance in ``make top-eco`` now renames
-those nets first and reads the route's extraction through a copy whose name
-map carries the new names. On ``5f0f7004144c-e1d65f0b7f64`` the region means
+and a mean insertion of 355.5 ps. The balance in ``make top-eco`` then renamed
+those nets first and read the route's extraction through a copy whose name
+map carries the new names; the hooks now name them apart themselves. On ``5f0f7004144c-e1d65f0b7f64`` the region means
 before the balance were 334.9 to 366.1 ps (late, SS)::
 
     [INFO FLW-0933] top_eco: strip_north_2 at 366.1 ps before balancing
@@ -98,8 +104,159 @@ about 20 ps. The balance therefore counts on the tap sizes and on whole
 buffers, and its own after-balance figures are not to be trusted. The routed
 result below comes from the final extraction.
 
+Balance read true (route ``5f0f7004144c-dacb5aa5990c``)
+-------------------------------------------------------
+
+The run ``-eco-213bbf22847a`` below showed three faults in the way the routed
+top was balanced, each read off its final extraction:
+
+- The east band read 363.6 to 376.0 ps after the balance and 380.1 to
+  398.0 ps extracted (commit ``162e503`` gives the first range as 357 to
+  366 ps, which is wrong). A buffer put ahead of a tap joins a net whose
+  parasitics came from the extraction, on a pin that the extraction's network
+  does not hold, and the region behind it read 16 to 22 ps early. An experiment on that layout showed the
+  opposite case reads true: a buffer put ahead of a tap whose input is a short
+  net that the extraction left without wires (a pad's output) moved its
+  region by 21 to 24 ps, as its delay says.
+- Each SRAM's clock buffer stood beside the nearest leaf buffer, 19 to 27 um
+  from the SRAM's clock pins on the macro's west edge. Those wires read 0.7
+  to 1.0 kOhm and 48 to 101 ps of slew at SS, and the SRAMs clocked 40 to 60
+  ps after the registers (north delay SRAM 422.8 ps, late arrival at SS). The
+  hold misses into the south delay SRAM followed from it.
+- Its repair read the clock through the same wrong nets, so a hold miss of
+  -11.2 ps read +8.8 ps in its session.
+
+The fixes, all in ``scripts/top_eco.tcl`` and the clock hooks:
+
+- The hooks name every net they create ``<buffer>_net``, so the route's
+  extraction covers the trunk, spine and taps, and the netlist holds them.
+- The balance keeps the extraction as text. A buffer put ahead of a tap takes
+  the tap's pin in the extracted net's network, and the extraction is read
+  again before the next measurement.
+- Each SRAM's clock buffer moves beside its clock pins, so that its long wire
+  is its input, driven by the tree's buffer above.
+- A second round (``ECO_BALANCE=sizes``) works on the first round's final
+  extraction. It resizes only the buffers that feed the latest and the
+  earliest groups of sinks, which keeps their pins and so their parasitics,
+  and repairs hold there, with every clock net extracted.
+
+On route ``5f0f7004144c-dacb5aa5990c`` (the same placement and tree as
+``e1d65f0b7f64``, the nets renamed) the first round read the regions at 357.3
+to 370.4 ps after its balance, and its extraction read them at 357.2 to 377.0
+ps: the east band within 7 ps of the balance's own figure, where it had been
+off by 16 to 22 ps. Its worst hold before the repair was +10.3 ps; the second
+round read +9.4 ps on the extraction, found no hold miss, and resized two
+buffers (skew over every sink, late arrival at SS, 34.7 to 27.7 ps).
+
+Run ``5f0f7004144c-dacb5aa5990c-eco-317768157c51-trim-ff8774bf64a3`` then read
+29.6 ps of skew at SS and 27.5 ps at FF in ``make top-final-check``, a mean
+insertion of 335.8 ps, and the SRAM clock pins at 338.4 to 346.0 ps (SS, midway
+between early and late). Sign-off's ``slack`` passed hold (+10.1 ps at FF) and
+setup (+13.8 ps at SS), with the former hold rows still in the pending list
+(``nothing fails under the pending row``). Its ``clocks`` check failed::
+
+    fail slew/func/TT: 82.681 ps (at most 60), u_derotator/g_symbol[0].u_symbol/i_held_sum[4]$_DFF_P_/CLK; 91 of 2433 pins over
+
+The 91 pins sit on six of the builder's leaves in the east band, each of about
+60 registers, whose BUFx24 drivers read 24 to 29 ps of slew at their own
+output: the wire, not the driver. The leaves of 60 registers within 80 um fit
+the strips, the west band and the middle channel, but not the east band,
+whose registers sit among the SRAMs. The same six leaves read 67 to 85 ps at SS on the same extraction,
+and no leaf under 60 ps at TT read more than 64 ps at SS. The first round
+therefore splits every leaf with a register over 55 ps of slew at SS: the
+leaf keeps its nearer half, and the farther half goes to a BUFx12f at its
+centre, fed from the leaf buffer's input. A sink moved off an extracted net
+leaves that net's parasitics as they were (an experiment on the same layout:
+the remaining sinks read unchanged), and the new buffer reads without wires
+until the second round.
+
 Routed result
 -------------
+
+Run ``5f0f7004144c-dacb5aa5990c-eco-0862a553647a-trim-ca583674ac91``, the
+final top. The first round split 14 leaves of the east band (``FLW-0942``),
+moved the three SRAM clock buffers, left 15 buffers ahead of the taps (its
+log counts 16, one of which it took out again) and added 59 hold buffers. On its extraction the second round read 39.4 ps of
+skew over every sink (late arrival, SS), resized the east band's middle tap
+to BUFx6f (36.8 ps), read +9.4 ps of hold and added nothing. From the final
+extraction with one corner loaded (``make top-final-check``,
+``make top-clock-regions``), latencies midway between the early and the late
+arrival, a tile at its clock pin plus its own insertion delay:
+
+=======================  =====  ======================  ======================
+region                   sinks  SS min / mean (ps)      FF min / mean (ps)
+=======================  =====  ======================  ======================
+west band, two taps      130    336.7 / 337.8           223.7 / 224.8
+strips, eight taps       381    330.4 / 337.2           216.7 / 221.8
+middle channel, west     145    337.1 / 339.9           218.6 / 221.1
+middle channel, east     175    329.5 / 335.4           210.7 / 216.4
+east band, middle        779    329.9 / 341.6           214.2 / 224.1
+east band, north         329    338.9 / 345.4           221.3 / 227.0
+east band, south         405    338.0 / 345.4           220.9 / 227.9
+SRAM clock pins          3      348.5 / 354.7           228.2 / 232.9
+tiles 0 to 7             8      341.8 to 349.8          225.1 to 232.2
+=======================  =====  ======================  ======================
+
+::
+
+    clock at slow: 2347 registers, insertion 329.5 to 359.7 ps (mean 341.3), 8 cpr_tile at 341.8 to 349.8 ps (145.1 ps inside), skew 30.1 ps
+    FAIL latency: mean insertion delay 341.3 ps at slow, at most 296
+    clock at fast: 2347 registers, insertion 210.7 to 238.0 ps (mean 224.1), 8 cpr_tile at 225.1 to 232.2 ps (95.0 ps inside), skew 27.4 ps
+
+The skew is met at both corners. The mean insertion misses its bar by 45 ps.
+Before the tree's hook padded them, the regions read 283.5 to 366.4 ps on
+placement parasitics (``FLW-0928``), and every region is padded to the
+latest. The tiles set the floor: their clock pins are reached at about 197 ps
+at SS through the trunk, the spine and a column tap, and their own tree adds
+145.1 ps, so the tiles' registers arrive at 341.8 to 349.8 ps. A mean of 296
+ps would need the tile pins at about 150 ps and the other regions padded to
+them, or a shorter tree inside the tile. The miss stays in
+``signoff/pending``.
+
+========================  ====================  ======================  ======================
+figure                    builder alone         designed, first         designed, read
+                                                balance                 true
+========================  ====================  ======================  ======================
+run                       ``44affc83f289-``     ``5f0f7004144c-``       ``5f0f7004144c-``
+                          ``dadec2a1473a``      ``e1d65f0b7f64-``       ``dacb5aa5990c-``
+                                                ``eco-213bbf22847a``    ``eco-0862a553647a-``
+                                                                        ``trim-ca583674ac91``
+skew, SS / FF             102.0 / 89.9 ps       66.8 / 59.0 ps          30.1 / 27.4 ps
+mean insertion, SS        362.2 ps              353.1 ps                341.3 ps
+hold at FF (sign-off)     passed                -11.2 ps                +11.1 ps
+hold buffers              3,442                 2,873                   2,932
+clock cells               328                   309                     320
+own placed cells          31,329                30,703                  30,773
+========================  ====================  ======================  ======================
+
+Hold buffers and clock cells are counted in the databases by
+``make top-cells``: 2,689 hold buffers after the tree's repair, 2,873 after
+global route and 59 in the first ECO round; the clock cells are 162 leaf and
+branch buffers, 68 load cells, 58 trunk, tap and pad buffers, 3 SRAM clock
+buffers, 15 balance buffers and 14 leaf split buffers.
+``runs/cpr_top_clock.png`` shows the clock nets of the final top, the trunk,
+spine and taps highlighted.
+
+Sign-off
+--------
+
+``signoff run signoff/cpr_top.toml --record`` on the final top gave SIGNOFF
+PASS (29 checks passed; ``frozen``, ``antenna``, ``rebuilt``, ``faults`` and
+``record`` not applicable)::
+
+    PASS  slack        48 of 48 items passed, 86 s
+    PASS  clocks       16 of 16 items passed, 168 s
+    PASS  ir           2 of 2 items passed, 361 s
+    PASS  drc          3 of 3 items passed, 1400 s
+    SIGNOFF PASS cpr_top: 29 passed; not applicable: frozen, antenna, rebuilt, faults, record
+
+Setup is +14.9 ps at SS (func) and +311.1 ps in shift, hold +11.1 ps at FF in
+both modes, the worst port register 12.7 ps from the mean arrival at SS (bar
+44.4 ps), the worst clock pin 48.3 ps of slew at TT (``u_map_slicer``, bar
+60), the static drop 1.38% on VDD and 1.80% on VSS (bar 2%).
+
+Earlier routed result
+---------------------
 
 Run ``5f0f7004144c-e1d65f0b7f64-eco-213bbf22847a``, from its final
 extraction with one corner loaded (``make top-final-check``,
@@ -133,24 +290,10 @@ put ahead of each of its taps read about 20 ps in the balance but added more,
 and the SRAMs hang one buffer further down. Tiles 0 and 4 sit 17 ps after the
 other columns. Both misses stay in ``signoff/pending``.
 
-============================  ==================  ==================
-figure                        builder alone       designed, balanced
-============================  ==================  ==================
-run                           ``44affc83f289-``   ``5f0f7004144c-``
-                              ``dadec2a1473a``    ``e1d65f0b7f64``
-skew, SS / FF                 102.0 / 89.9 ps     66.8 / 59.0 ps
-mean insertion, SS            362.2 ps            353.1 ps
-hold buffers                  3,442               2,873
-clock cells                   328                 309
-own placed cells              31,329              30,703
-============================  ==================  ==================
+Its hold buffers are 2,873 and its clock cells 309 (``make top-cells``).
 
-Hold buffers are counted in the databases by ``make top-cells``
-(``runs/cells_by_class.rst``). ``runs/cpr_top_clock.png`` shows the clock
-nets of the final top, the trunk, spine and taps highlighted.
-
-Sign-off
---------
+Sign-off of that run
+--------------------
 
 ``signoff run signoff/cpr_top.toml --record`` on this run passed lock, size,
 structure, design, placement, equiv, crossings, grid, parasitics, electrical
@@ -164,15 +307,18 @@ SRAMs, carry no parasitics in its session. The run was stopped after that
 check, so drc, ir, clocks, gatesim, mutants and the record were not run on
 this layout. A repair at a 25 ps margin (813 hold buffers on 821 endpoints)
 was started and had not finished detailed routing; it is not part of the
-flow. The misses stand in ``signoff/pending``.
+flow.
 
 Not checked
 -----------
 
 - The balance after the tree uses placement parasitics, with every clock wire
-  at the M5 value, and the routed trunk runs on other layers. The balance on
-  the routed top then misreads the buffers that it adds. A balance that
-  reads its own buffers true needs an extraction after each round, which the
-  repair's session could not run.
-- The clean-checkout rebuild reproduced the top up to the route. The clock
-  balance ran on the recorded route only.
+  at the M5 value, and is off from the routed top by up to 35 ps; the repair
+  rounds on the routed top correct it.
+- The first repair round reads the leaf split buffers, the moved SRAM clock
+  buffers and its hold buffers without wires; only the second round, on its
+  extraction, reads them true, and it can only resize.
+- The leaf split is judged at SS with a threshold that the TT figures of one
+  run set (55 ps at SS for 60 at TT); TT is not loaded in the rounds.
+- The clean-checkout rebuild of the final top is recorded in the README and
+  ``runs/index.rst`` when it has finished.

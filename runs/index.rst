@@ -53,6 +53,11 @@ cpr_top     5f0f7004144c-e1d65f0b7f64  global route       +0.2       0          
 cpr_top     5f0f7004144c-e1d65f0b7f64  final              +25.7      0           -8.0      0         n/a    30,685    `cpr_top_clock_tree.rst`_
 cpr_top     e1d65f0b7f64-eco-266b3a40  clock balance      n/a        n/a         +7.3      0         n/a    30,716    `cpr_top_clock_tree.rst`_
 cpr_top     e1d65f0b7f64-eco-213bbf22  clock balance      n/a        n/a         -11.2     0         n/a    30,703    `cpr_top_clock_tree.rst`_
+cpr_top     5f0f7004144c-dacb5aa5990c  clock tree         +1.4       0           +19.4     n/a       n/a    30,440    `cpr_top_clock_tree.rst`_
+cpr_top     5f0f7004144c-dacb5aa5990c  global route       +0.2       0           +19.9     0         n/a    30,685    `cpr_top_clock_tree.rst`_
+cpr_top     5f0f7004144c-dacb5aa5990c  final              +24.9      0           +3.0      0         n/a    30,685    `cpr_top_clock_tree.rst`_
+cpr_top     31776815-trim-ff8774bf64   rounds, clocks     +13.8      0           +10.1     0         0      30,698    `cpr_top_clock_tree.rst`_
+cpr_top     0862a553-trim-ca583674ac   rounds, final      +14.9      0           +11.1     0         0      30,773    `cpr_top_clock_tree.rst`_
 ==========  =========================  =================  =========  ==========  ========  ========  =====  ========  ======================
 
 The top's overflow is the count of overflowing global-route cells in a trial
@@ -70,7 +75,12 @@ flow's own report of each stage, with the flow constraints at both corners,
 and sign-off's figures on the final row. The top's clock balance rows give
 the repair's worst hold before it (``266b3a40f379``, whose netlist sign-off
 could not build) and sign-off's hold at FF (``213bbf22847a``, whose sign-off run was stopped
-after its ``slack`` check).
+after its ``slack`` check). The two-round rows are repairs of the route
+``5f0f7004144c-dacb5aa5990c``, named by both rounds' keys (in full
+``5f0f7004144c-dacb5aa5990c-eco-317768157c51-trim-ff8774bf64a3``, whose
+sign-off failed only the ``clocks`` check on leaf slew and the stale hold rows
+of the pending list, and ``5f0f7004144c-dacb5aa5990c-eco-0862a553647a-trim-ca583674ac91``,
+the final top, SIGNOFF PASS); they give sign-off's setup at SS and hold at FF.
 
 .. _tile_trial.rst: tile_trial.rst
 .. _cpr_tile_outline.rst: cpr_tile_outline.rst

@@ -2,11 +2,12 @@ Power of both levels
 ====================
 
 The power of the block was estimated with OpenSTA's ``report_power`` on the
-final layouts of tile run ``b329ca02599f`` and top run
-``44affc83f289-dadec2a1473a-eco-3de172cad9b6``, each read with ``read_db`` and
+final layouts of tile run ``6b0aacb94d69`` and top run
+``5f0f7004144c-dacb5aa5990c-eco-0862a553647a-trim-ca583674ac91``, each read with ``read_db`` and
 its final SPEF, one corner a session: TT (0.70 V) and SS (0.63 V). The
 requirements set no power limit, so the figures are an estimate and not a
-target. The bench and the RTL are those of commit ``82487d1``.
+target. The bench and the RTL are those of commit ``82487d1``; the run was repeated
+with ``make power`` on the layouts named here.
 
 The tile's Liberty views carry no power data (``write_timing_model`` writes
 timing only), so each tile was computed flat from its own database and SPEF
@@ -55,9 +56,9 @@ sessions take. The two top registers without an entry are
 recoded the state machine, so they take propagated activity.
 
 In the workload sessions no net is left with the default activity: at the top
-4,800 of 31,855 driven nets carry simulated activity, 26,724 propagated
-activity and 331 the clock's, and in the tile 1,508, 18,687 and 149 of
-20,344. In the vectorless sessions the inputs take OpenSTA's default, 0.1
+4,800 of 31,299 driven nets carry simulated activity, 26,177 propagated
+activity and 322 the clock's, and in the tile 1,508, 18,828 and 52 of
+20,388. In the vectorless sessions the inputs take OpenSTA's default, 0.1
 transitions per clock cycle at a duty of 0.5, written out as
 ``set_power_activity -input -activity 0.1 -duty 0.5``. There 524 top nets and
 50 tile nets take the default directly (input ports, SRAM and tile outputs)
@@ -80,27 +81,27 @@ the eight tiles, and the block is the top with its eight tiles.
 ==========  ==========  ========  ==========  =========  ======  ==========  =======
 corner      activity    level     clock tree  registers  logic   SRAMs       total
 ==========  ==========  ========  ==========  =========  ======  ==========  =======
-TT          workload    top       4.53        6.80       30.96   16.25       58.60
-TT          workload    8 tiles   15.30       26.57      220.12  none        261.99
-TT          vectorless  top       4.53        9.91       89.27   15.78       119.52
-TT          vectorless  8 tiles   20.33       43.88      529.04  none        593.25
-SS          workload    top       3.74        5.61       24.81   16.15       50.36
-SS          workload    8 tiles   12.81       21.94      175.76  none        210.51
-SS          vectorless  top       3.74        8.21       71.25   15.76       98.99
-SS          vectorless  8 tiles   16.87       36.33      414.83  none        468.03
+TT          workload    top       4.07        6.78       30.85   16.24       58.02
+TT          workload    8 tiles   9.35        26.58      222.98  none        258.90
+TT          vectorless  top       4.07        9.89       89.09   15.77       118.86
+TT          vectorless  8 tiles   14.50       40.95      470.70  none        526.15
+SS          workload    top       3.37        5.59       24.72   16.15       49.89
+SS          workload    8 tiles   7.74        21.98      178.40  none        208.12
+SS          vectorless  top       3.37        8.20       71.12   15.75       98.47
+SS          vectorless  8 tiles   11.89       33.88      371.46  none        417.23
 ==========  ==========  ========  ==========  =========  ======  ==========  =======
 
-The top's totals include the nets driven by the tiles (0.054 mW at TT under
-the workload). The eight tiles differ by their activity alone, from 31.76 to
-33.73 mW each at TT.
+The top's totals include the nets driven by the tiles (0.075 mW at TT under
+the workload). The eight tiles differ by their activity alone, from 31.37 to
+33.36 mW each at TT.
 
 ==========  ==========  ==========  ===============
 corner      activity    block (mW)  32 instances (W)
 ==========  ==========  ==========  ===============
-TT          workload    320.6       10.26
-SS          workload    260.9       8.35
-TT          vectorless  712.8       22.81
-SS          vectorless  567.0       18.14
+TT          workload    316.9       10.14
+SS          workload    258.0       8.26
+TT          vectorless  645.0       20.64
+SS          vectorless  515.7       16.50
 ==========  ==========  ==========  ===============
 
 Propagated logic activity
@@ -108,15 +109,16 @@ Propagated logic activity
 
 The workload figures are an upper estimate for the logic. Sign-off's power
 check of the same runs counts the toggles of every net in a zero-delay
-simulation of the final netlist over the whole ``workload`` run. It gave
-8.77 mW a tile, of which 1.92 mW in the clock tree, 2.34 mW in registers and
-4.52 mW in logic, and 110.8 mW for the top with its tiles and SRAMs. The clock
-tree agrees (1.91 mW here), but the logic reads 26.6 to 28.4 mW a tile. OpenSTA
+simulation of the final netlist over the whole ``workload`` run. On the same
+layouts it gave 8.07 mW a tile, of which 1.17 mW in the clock tree, 2.34 mW in
+registers and 4.56 mW in logic, and 104.7 mW for the top with its tiles and
+SRAMs. The clock tree agrees (1.17 mW here), but the logic reads 26.9 to 28.8
+mW a tile. OpenSTA
 propagates the registers' transition densities through each gate as if its
 inputs were independent, so in the Booth multipliers and carry-save trees the
 densities add up where the real signals are correlated. The registers follow,
 since their internal power goes with the activity at their data pins. The
-vectorless figures are 2.2 times those of the workload at both levels.
+vectorless figures are about 2.0 times those of the workload at both levels.
 
 Not modelled
 ------------
@@ -124,8 +126,8 @@ Not modelled
 - Glitches. The simulated activity is that of zero-delay RTL, and the
   propagation has no delays either.
 - SRAM power at SS. The typical view stands in, at 0.70 V.
-- Fill, decap and tap cells, which have no Liberty view in the kit (86,514
-  at the top, 21,453 in a tile). Their leakage is missing.
+- Fill, decap and tap cells, which have no Liberty view in the kit (91,356
+  instances at the top, 22,838 in a tile). Their leakage is missing.
 - Slews at the macro outputs, which are ideal once the arcs are removed, so
   the first gates behind them are slightly low in internal power.
 - The output budget's 4 fF load at both levels, which was removed so that a

@@ -17,16 +17,16 @@ cpr_tile,wire_length_um,66049.2
 cpr_top,bench_latency_max_cycles,28
 cpr_top,bench_latency_min_cycles,28
 cpr_top,bench_symbols_per_cycle,8
-cpr_top,cell_area_um2,4075.34
+cpr_top,cell_area_um2,4085.18
 cpr_top,core_area_um2,61599.9
 cpr_top,die_area_um2,62743
 cpr_top,excepted_endpoints,556
 cpr_top,exceptions,10
-cpr_top,hold_slack_ns,0.010065
+cpr_top,hold_slack_ns,0.011127
 cpr_top,max_delays_ns,0.888
 cpr_top,period_ns,0.888
-cpr_top,power_mw,104.594
-cpr_top,setup_slack_ns,0.013771
+cpr_top,power_mw,104.702
+cpr_top,setup_slack_ns,0.014944
 cpr_top,synth_cells,26278
 cpr_top,timed_endpoints,11246
-cpr_top,wire_length_um,175894
+cpr_top,wire_length_um,176243

@@ -4,9 +4,9 @@ Hand-off views read back
 The hand-off views of both levels were read back in OpenROAD and OpenSTA and
 timed against the layouts they were written from: the top's views
 (``build/flow/cpr_top/views``) against the final top
-``44affc83f289-dadec2a1473a-eco-3de172cad9b6``, and the tile's views
-(``build/flow/cpr_tile/views``) against tile run ``b329ca02599f`` as it stands
-in the top. Setup is read at SS and hold at FF, in the functional mode, one
+``5f0f7004144c-dacb5aa5990c-eco-0862a553647a-trim-ca583674ac91``, and the
+tile's views (``build/flow/cpr_tile/views``) against tile run
+``6b0aacb94d69`` as it stands in the top. Setup is read at SS and hold at FF, in the functional mode, one
 corner a session, for each port group. Both levels agree within the bound
 below (``scripts/view_readback.py``, ``make views-readback``).
 
@@ -53,7 +53,8 @@ The bound follows from what the views leave out.
   reads optimistic in the view and is bounded on one side only.
 
 What remains is an allowance of 10 ps for the wire's slew behind an ideal
-input and the lumped pin capacitance. The largest remainder seen is 7.4 ps.
+input and the lumped pin capacitance. The largest remainder seen on the
+final layouts is 6.2 ps.
 The two resets are bounded by ``set_max_delay -ignore_clock_latency``, which
 the view's checks cannot follow because they hold the capturing register's
 clock latency, so these groups are listed and not compared. A check fails on a
@@ -64,29 +65,34 @@ line or a session that does not finish.
 Results
 -------
 
+``make views-readback`` on the final top
+``5f0f7004144c-dacb5aa5990c-eco-0862a553647a-trim-ca583674ac91`` with its
+views (``make top-views``) and tile run ``6b0aacb94d69`` with its views
+(``make tile-views``) gave ``VIEW READBACK PASS`` on both levels.
+
 Top, slack in ps with derates set aside, and as signed off:
 
 ==========  ======  ======  ===========  ======  =========  =========
 group       check   layout  view         apart   layout     view
                                                  signed     signed
 ==========  ======  ======  ===========  ======  =========  =========
-in          setup   205.6   203.7-205.6  0.0     153.2      185.0
-out         setup   147.9   148.2        0.2     130.2      130.4
-apb in/out  setup   336.0   333.8-336.2  0.0     324.1      321.7
-scan_in     setup   124.8   68.6-124.8   0.0     72.6       46.1
-scan_out    setup   65.5    71.2         5.8     47.8       53.9
-in          hold    48.8    48.8-50.0    0.0     21.1       38.6
-out         hold    31.5    148.4        116.9   29.5       140.6
-apb_in      hold    25.1    25.1-28.7    0.0     18.1       26.2
-apb_out     hold    46.5    104.2        57.6    43.8       98.6
-scan_in     hold    54.9    54.9-55.9    0.0     29.6       44.6
-scan_out    hold    35.0    48.9         13.9    32.9       46.1
+in          setup   277.0   274.8-277.0  0.0     233.7      257.2
+out         setup   109.3   109.5        0.2     89.6       89.8
+apb in/out  setup   334.9   332.8-335.1  0.0     322.9      320.7
+scan_in     setup   150.9   79.5-150.9   0.0     116.6      58.5
+scan_out    setup   141.6   147.8        6.2     127.7      134.2
+in          hold    62.0    62.0-63.1    0.0     35.2       52.0
+out         hold    44.6    174.8        130.2   42.0       165.7
+apb_in      hold    25.3    25.3-26.7    0.0     17.9       24.2
+apb_out     hold    47.0    103.1        56.1    44.2       97.5
+scan_in     hold    52.0    52.0-53.1    0.0     43.4       50.6
+scan_out    hold    54.4    65.5         11.1    51.3       61.8
 ==========  ======  ======  ===========  ======  =========  =========
 
 The hold rows of ``out``, ``apb_out`` and ``scan_out`` are apart on the
 optimistic side only, which the bound allows. ``scan_en`` is held at 0 and has
-no path. ``rst_n`` reads 435.4 ps in the layout and 1,147.3 ps in the view at
-SS, ``presetn`` 780.5 and 956.9 ps.
+no path. ``rst_n`` reads 491.2 ps in the layout and 1,170.1 ps in the view at
+SS, ``presetn`` 780.5 and 960.3 ps; both are listed and not compared.
 
 Tile at the top, slack in ps through the pins of all eight tiles:
 
@@ -94,41 +100,47 @@ Tile at the top, slack in ps through the pins of all eight tiles:
 group       check   layout       view    apart   layout     view
                                                  signed     signed
 ==========  ======  ===========  ======  ======  =========  =========
-srch_data   setup   454.6-479.9  487.4   7.4     397.8      445.8
-srch_valid  setup   494.9-498.5  505.9   7.4     440.7      463.7
-srch_swap   setup   518.5-538.4  545.8   7.4     465.2      506.8
-rst_n       setup   519.8-552.2  559.5   7.3     466.1      521.0
-rw_addr     setup   619.2-623.5  626.5   3.1     575.6      590.4
-res_metric  setup   662.0-686.5  683.7   0.0     616.7      639.6
-res_phase   setup   661.4-685.9  682.4   0.0     614.0      636.0
-srch_data   hold    134.0-146.4  132.5   1.5     112.8      107.9
-rw_data     hold    62.0-65.7    62.9    0.0     33.0       41.3
-res_metric  hold    34.2-47.5    49.2    1.7     19.5       21.1
-res_phase   hold    32.1-45.4    48.2    2.8     16.1       18.8
-scan_out    hold    81.3-86.4    93.8    7.4     66.4       81.6
+srch_data   setup   368.1-414.1  419.0   4.9     318.9      385.2
+srch_valid  setup   591.4-627.8  632.6   4.8     557.4      612.8
+srch_swap   setup   564.6-607.0  611.9   4.8     529.2      591.1
+rst_n       setup   601.9-622.2  626.8   4.6     568.3      607.0
+rw_addr     setup   610.3-616.2  621.0   4.8     576.8      600.9
+rw_data     setup   538.9-571.1  576.0   4.8     502.1      553.4
+rw_wen      setup   540.2-554.2  559.0   4.8     503.2      535.8
+scan_in     setup   518.9-559.1  564.4   5.3     481.2      540.9
+scan_out    setup   581.9-602.6  603.4   0.8     553.3      588.3
+res_metric  setup   647.5-661.2  659.9   0.0     618.7      631.8
+res_phase   setup   652.9-666.6  665.3   0.0     624.2      637.3
+srch_data   hold    178.6-204.8  177.8   0.7     176.8      159.0
+srch_valid  hold    69.4-78.7    67.6    1.8     59.6       56.6
+srch_swap   hold    78.5-92.6    76.8    1.7     72.6       65.4
+rst_n       hold    68.8-75.2    67.1    1.8     56.0       56.2
+rw_addr     hold    79.8-82.8    77.6    2.2     63.4       66.2
+rw_data     hold    105.3-114.9  103.5   1.9     93.9       90.8
+rw_wen      hold    109.8-115.3  107.9   1.9     94.3       94.9
+scan_in     hold    113.2-131.8  120.2   0.0     110.0      106.5
+scan_out    hold    94.5-102.7   103.5   0.8     86.0       94.4
+res_metric  hold    61.3-67.0    72.0    5.0     50.1       54.9
+res_phase   hold    59.1-64.7    70.5    5.8     47.9       53.4
 ==========  ======  ===========  ======  ======  =========  =========
 
-The other tile groups (``rw_data``, ``rw_wen``, ``scan_in``, ``scan_out`` at
-setup, ``rst_n``, ``rw_addr``, ``rw_wen``, ``scan_in``, ``srch_swap``,
-``srch_valid`` at hold) agree within 7.4 ps. ``scan_en``, ``res_valid`` and
+The largest remainder of a compared group is 6.2 ps (the top's ``scan_out``
+at setup), within the allowance of 10 ps. ``scan_en``, ``res_valid`` and
 ``tile_index`` have no timed path at the top. The tile's views that the top
 was built with (``build/views/cpr_tile``, written from the same database by
-the top's flow) differ from these by about 11 ps on clock-to-output at SS, and
-they agree within the same bound.
+the top's flow) were not compared against these in this run.
 
 What the views leave out
 ------------------------
 
 The signed-off columns show what a consumer of the views does not see.
 
-- At SS the tile's views read up to 48 ps better than flat timing at
-  ``srch_data``, and the top's view 32 ps better at ``in``. Both are the
-  derates and, for the tile, the slew at its pins. The top drives
-  ``u_tile_7/srch_data[0]`` with a 212 ps transition and the tile's clock pin
-  with 128 ps, where the view assumed an ideal one. The top's own timing with
-  the tile's views therefore reads the tile boundary optimistically, which
-  flat timing covers.
-- Hold at the outputs reads up to 117 ps better in the views, which keep only
+- At SS the tile's views read up to 66 ps better than flat timing at
+  ``srch_data``, and the top's view 24 ps better at ``in``. Both are the
+  derates and, for the tile, the slew at its pins, where the view assumed an
+  ideal transition. The top's own timing with the tile's views therefore
+  reads the tile boundary optimistically, which flat timing covers.
+- Hold at the outputs reads up to 130 ps better in the views, which keep only
   the latest clock-to-output time.
 - The reset budgets cannot be read from the views.
 - Both levels' Liberty views list ``VDD`` and ``VSS`` as signal inputs, which
@@ -140,11 +152,13 @@ Planted faults
 A copy of each level's views with the clock-to-output arc of one pin 20%
 slower in the slow view must fail on that pin's group, and the same copy
 without the slow view must fail as missing (``make views-readback-faults``,
-``scripts/view_readback_fault.py``). Both failed as expected::
+``scripts/view_readback_fault.py``). On the final layouts' views both
+failed as expected::
 
-    VIEW_GROUP cpr_top slow setup out: DISAGREE layout 147.9 view 2.5 ps, apart by 145.5 ps
-    VIEW_GROUP cpr_tile slow setup res_metric: DISAGREE layout 662.0 to 686.5 view 626.5 ps, apart by 35.4 ps
-    VIEW READBACK FAIL missing file build/readback-work/final/fault_cpr_top/views/cpr_top_slow.lib
+    VIEW_GROUP cpr_top slow setup out: DISAGREE layout 109.3 view -22.9 ps, apart by 132.2 ps
+    VIEW READBACK FAIL missing file build/readback/fault_cpr_top/views/cpr_top_slow.lib
+    VIEW_GROUP cpr_tile slow setup res_metric: DISAGREE layout 647.5 to 661.2 view 602.2 ps, apart by 45.3 ps
+    VIEW READBACK FAIL missing file build/readback/fault_cpr_tile/views/cpr_tile_slow.lib
 
 Not checked
 -----------

@@ -40,6 +40,7 @@ SYNTH_CLASSES = [
 # inserted cells by name prefix: class, the stages that may add it and the log lines that must explain it
 INSERTED = [
     (r"^(clkbuf|clkload)_?sram", "clock buffers for SRAMs", {"clock tree"}, []),
+    (r"^clkbuf_split_", "clock leaf split buffers of the routed top", {"final"}, [r"FLW-0942"]),
     (r"^clkbuf_", "clock tree buffers", {"clock tree"}, [r"CTS-0018"]),
     (r"^delaybuf_", "clock tree delay buffers", {"clock tree"}, [r"CTS-0036"]),
     (r"^clk_(trunk|spine|riser|tap|pad|east_band)", "clock trunk and tap buffers", {"clock tree"}, [r"FLW-09"]),

@@ -12,7 +12,7 @@ slicer, the APB interface and the profile SRAM with its loader.
 ![routed top level](runs/cpr_top_layout.png)
 
 The picture shows the routed top (run
-`5f0f7004144c-e1d65f0b7f64-eco-213bbf22847a`, drawn by
+`5f0f7004144c-dacb5aa5990c-eco-0862a553647a-trim-ca583674ac91`, drawn by
 `scripts/top_layout_picture.py`): the eight tiles in two rows about the middle
 channel, the narrow west band on the left and the east band with the SRAMs on
 the right, under the M8 and M9 grid drawn as outlines.
@@ -31,32 +31,30 @@ The RTL is frozen at commit `572ad6a` (`runs/rtl_freeze.rst`). From here on,
 an RTL change needs a reason from a report, a review finding or a failing
 test, named in its commit.
 
-Both levels were rebuilt at the outline sized for 58% final utilization.
-`cpr_tile` gives SIGNOFF PASS in run `6b0aacb94d69` (record
+Both levels are built at the outline sized for 58% final utilization and
+both give SIGNOFF PASS. `cpr_tile` in run `6b0aacb94d69` (record
 `runs/cpr_tile_outline.rst`), also with `--release`. `cpr_top` in run
-`5f0f7004144c-e1d65f0b7f64-eco-213bbf22847a` (record
-`runs/cpr_top_clock_tree.rst`) is not signed off: sign-off's `slack` check
-fails on hold at FF by 11.2 ps (9 of 5,350 endpoints, from the south strip to
-the south delay SRAM's write data), and the run was stopped there. Every
-check that ran before it passed. `runs/signoff.csv` holds the tile's new
-figures and the top's from the first pass. The top's clock is a designed trunk and spine with a tap
-for every tile column and register region, balanced after the tree and again
-on the routed parasitics by `make top-eco`.
+`5f0f7004144c-dacb5aa5990c-eco-0862a553647a-trim-ca583674ac91` (record
+`runs/cpr_top_clock_tree.rst`): 29 checks passed, setup +14.9 ps at SS and
+hold +11.1 ps at FF. Its figures are those of commit `545d388`, whose flow is
+the flow of this commit. The top's clock is a designed trunk and spine with a
+tap for every tile column and register region, balanced after the tree and
+twice more on the routed top by `make top-eco`: a first round that reads the
+buffers it adds through the route's extraction and splits the east band's
+long leaves, and a second that resizes clock buffers and repairs hold on the
+first round's extraction. Its skew is 30.1 ps at SS and 27.4 ps at FF against
+the 44 ps bar.
 
-Open: the top's hold at FF and its own clock bars are missed, so
-`signoff/pending` is not empty.
-The skew over the top's and the tiles' registers is 66.8 ps at SS and 59.0 ps
-at FF against 44 ps, and the mean insertion 353.1 ps against 296 ps. The
-balance on the routed top cannot read the effect of the buffers that it adds
-(record), and the trunk and the tiles' own trees leave no room under 296 ps
-at SS. The rows in `signoff/pending` give the three attempts on each.
+`signoff run --release` gives SIGNOFF PASS on both levels (build folders
+`build/signoff/cpr_tile.release` and `build/signoff/cpr_top.release`). The
+project's own pending list is not empty (below), so release 1.0 is not
+declared. Flat timing of both netlists passes at SS and FF in both modes
+(hold +11 ps at FF, +44 ps into the tiles and +26 ps out of them).
 
-A `make signoff` from a clean checkout of commit `b0ea997` rebuilt the tile
-to an identical database (layout digest equal to the recorded one, SIGNOFF
-PASS with the record) and the top through placement, clock tree, global and
-detailed routing to identical databases (routed DEF digest equal). It was
-stopped before the clock balance, whose script changed after that commit, so
-the final top was not rebuilt from a clean checkout.
+Open: the mean clock insertion of the top is 341.3 ps at SS against the
+project's own bar of 296 ps. The tiles' clock pins are reached at about 197
+ps and the tile's own tree adds 145 ps, and every region is padded to the
+latest. It stands in `signoff/pending` with four attempts.
 
 Known weaknesses:
 
@@ -64,16 +62,22 @@ Known weaknesses:
   south delay SRAM's write enable stuck at 1 (an entry written on an idle slot
   is never read) and the lost history reset of one window sum in the tile
   (its stale metrics leave the window before any new block reaches it). The
-  lost reset of `res_valid` is now caught by a one-cycle core reset in the
-  bench (`runs/bench_regress.rst`).
+  lost reset of `res_valid` is caught by a one-cycle core reset in the bench
+  (`runs/bench_regress.rst`).
 - Sign-off's bench may not look inside the design, so the assertions on the
   tiles' ports (full-rate loads, reset outputs, the swap on the marked block)
   run only in `make bench-tiles` and `make regress`, which bind a checker into
   every tile.
-- The clock hooks name a buffer's output net after the buffer. The clock
-  balance and hold repair renames those nets first and reads the route's
-  extraction through a copy with the new names, so the fix sits in the last
-  stage rather than in the hooks.
+- The repair rounds on the routed top cannot extract inside their own
+  session (an extraction there broke the router's wires). The first round
+  therefore edits the route's extraction for the buffers it puts ahead of
+  the taps and reads the buffers it adds elsewhere (leaf splits, SRAM clock
+  buffers, hold buffers) without wires; the second round reads them
+  extracted and only resizes. Its own hold repair reads its new hold buffers
+  without wires; it added none on the final top.
+- The builder's leaves of up to 60 registers within 80 um were too long in
+  the east band (83 ps of clock slew at TT before the split); the split is
+  made on the routed top rather than by smaller leaves in the tree.
 - The cell breakdown (`runs/cells_by_class.rst`) measured three cuts that were
   not applied: flat synthesis of the top (about 4,400 cells fewer at
   placement), hold repair of scan inputs to a 10 ps margin (about 1,000 at the
@@ -82,57 +86,65 @@ Known weaknesses:
   the registers' activity through gates as if their inputs were independent
   (`runs/power.rst`). Sign-off's own power figures are in `runs/signoff.csv`.
 - DRC runs on sign-off's sample of the windows.
+- Region-latency code is shared by the tree's hook and the repair rounds
+  (`scripts/clock_regions.tcl`); the SRAM and leaf handling of the rounds
+  lives in `scripts/top_eco.tcl` only.
 
 ## Release
 
-Release 1.0 is not declared. Its exit criteria stand as follows:
+Release 1.0 is not declared (`doc/release_notes.rst`). Its exit criteria
+stand as follows:
 
 | criterion | state | run |
 |---|---|---|
-| both levels signed off in both modes, `signoff run --release`, pending list empty | tile: SIGNOFF PASS with `--release` (run `6b0aacb94d69`); top: not met, its clock skew and insertion rows stay in `signoff/pending` | `build/signoff/cpr_tile.release` |
+| both levels signed off in both modes, `signoff run --release`, pending list empty | tile: SIGNOFF PASS with `--release` (run `6b0aacb94d69`); top: SIGNOFF PASS (run `5f0f7004144c-dacb5aa5990c-eco-0862a553647a-trim-ca583674ac91`), also with `--release` (30 checks, the record compared) | `build/signoff/cpr_tile.release`, `build/signoff/cpr_top`, `build/signoff/cpr_top.release` |
 | shadow bank rewritten at full rate while all eight ports read, the swap on the marker, bit-exact | the bench's `bankswap` run passes in sign-off; the full-rate writes, the read ports and the swap edge are asserted in every tile by `make bench-tiles` | `runs/bench_regress.rst` |
 | eight symbols per cycle, exactly 28 cycles, over at least 1,000,000 symbols | `make regress`: 262,144 blocks (2,097,152 symbols) over eight seeds, bit-exact, 8.0 symbols per cycle, 28 and 28 cycles | `runs/bench_regress.rst` |
 
 The hand-off views of both levels are written by `make tile-views` and
-`make top-views`, with a scan chain file each. The integration manual
-(`doc/integration.rst`), the power report (`runs/power.rst`) and the read-back
-of the views (`runs/view_readback.rst`) were made on the first pass's layouts
-(tile `b329ca02599f`, top `44affc83f289-dadec2a1473a-eco-3de172cad9b6`) and
-name them; they have not been run again on the layouts at the new outline.
-Release notes are not written.
+`make top-views`, with a scan chain file each, and were read back against
+the final layouts (`runs/view_readback.rst`, `VIEW READBACK PASS` on both
+levels). The integration manual (`doc/integration.rst`) takes its figures
+from the generated tables (`doc/integration_tables.rst`, from the final
+runs), and the power report (`runs/power.rst`) is of the final layouts.
+
+A `make signoff` from a clean checkout of commit `545d388` into an empty
+`build/` was started at 04:04 UTC; its result is recorded in
+`runs/index.rst` once it has finished. An earlier clean checkout of
+`162e503`, stopped when the first repair round changed, rebuilt the tile to
+the recorded layout digest with SIGNOFF PASS.
 
 ## Targets and results
 
 Figures are from tile run `6b0aacb94d69` and top run
-`5f0f7004144c-e1d65f0b7f64-eco-213bbf22847a` (commit `15c3759` with the hold
-margin of 5 ps), as sign-off and the target checks measured them. The top's
-sign-off run was stopped after its `slack` check.
+`5f0f7004144c-dacb5aa5990c-eco-0862a553647a-trim-ca583674ac91` (commit
+`545d388`), as sign-off and the target checks measured them.
 
 | target | required | measured | source |
 |---|---|---|---|
 | throughput | 8 symbols per cycle | 8.0 | bench `workload`, `make regress` |
 | latency | exactly 28 cycles | 28 min, 28 max | bench `workload`, `make regress` |
 | function | bit-exact against the model | 9 of 9 runs; 262,144 blocks over 8 seeds; coverage 100% of lines and branches at both levels | sign-off bench, `make regress` (`runs/bench_regress.rst`) |
-| mutants | 26 of 30, 14 of 20 control | top 29 of 30, 20 of 20 (bench run); tile 30 of 30, 19 of 20 (`--release` run) | sign-off mutants |
+| mutants | 26 of 30, 14 of 20 control | top 29 of 30, 20 of 20; tile 30 of 30, 19 of 20 | sign-off mutants |
 | tile setup at SS, 888 ps | slack >= 0 | +23.6 ps (func), +4.59 ns (shift) | tile sign-off |
 | tile hold at FF | slack >= 0 | +15.3 ps | tile sign-off |
-| top setup at SS, 888 ps | slack >= 0 | not read (the run was stopped after its `slack` check, which passed setup) | top sign-off |
-| top hold at FF | slack >= 0 | -11.2 ps, 9 endpoints (**miss**) | top sign-off |
-| top port-register skew | within 44.4 ps of the mean | not run on this layout | top sign-off |
-| clock-pin slew at TT | at most 60 ps | tile 49.2 ps; top not run on this layout | tile sign-off |
+| top setup at SS, 888 ps | slack >= 0 | +14.9 ps (func), +311.1 ps (shift) | top sign-off |
+| top hold at FF | slack >= 0 | +11.1 ps (both modes) | top sign-off |
+| top port-register skew | within 44.4 ps of the mean | 12.7 ps at SS, 0 of 321 port registers over | top sign-off |
+| clock-pin slew at TT | at most 60 ps | tile 49.2 ps; top 48.3 ps | both sign-off runs |
 | tile static IR drop | at most 1.0% | 0.68% | tile sign-off |
-| top static IR drop | at most 2.0% | not run on this layout (0.995% VDD, 1.838% VSS on the first pass) | top sign-off |
+| top static IR drop | at most 2.0% | 1.38% VDD, 1.80% VSS | top sign-off |
 | tile utilization | 58% on the final tile | 58.1% (57 to 59% held) | `make tile-final-check` |
 | outline | about 2:1, west to east | tile 63.67 x 76.14 um (4,848 um2, goal 5,000); top 354.24 x 177.12 um (62,743 um2, goal 64,600), 2.00 | both sign-off runs, target checks |
 | channels between tiles | at most 12 um | 11.88 um (middle), 4.30 to 4.35 um (within a row) | `make top-final-check` |
 | routing layers | tile to M6, top to M7 | tile signal to M6; top signal to M7, supply on M8 and M9 | both sign-off runs |
 | SLVT share | at most 32% | tile 2.5%, top 0.1% | target checks |
-| clock skew | at most 44 ps at SS and FF (own bar) | tile 19.9 / 16.9 ps; top 66.8 / 59.0 ps over its and the tiles' registers (**miss**) | target checks |
-| clock insertion | mean at most 296 ps (own bar) | tile 180.1 ps; top 353.1 ps (**miss**) | target checks, SS |
-| hold buffers at the top | as few as the clock allows | 2,873 (3,442 with the builder's tree) | `make top-cells` |
+| clock skew | at most 44 ps at SS and FF (own bar) | tile 19.9 / 16.9 ps; top 30.1 / 27.4 ps over its registers, SRAM clock pins and the tiles' registers | target checks |
+| clock insertion | mean at most 296 ps (own bar) | tile 180.1 ps; top 341.3 ps (**miss**) | target checks, SS |
+| hold buffers at the top | as few as the clock allows | 2,932 (3,442 with the builder's tree) | `make top-cells` |
 | DRC and LVS | clean | 0 judged markers and clean at both levels | sign-off drc, lvs |
 | tile size | planned 20,300 cells, within 10% | 20,337 placed | `make tile-final-check` |
-| top size | planned 30,700 own cells, within 10% | 30,703 placed | `make top-final-check` |
+| top size | planned 30,700 own cells, within 10% | 30,773 placed | `make top-final-check` |
 
 ## Tools
 
@@ -167,8 +179,8 @@ placement with its placement and target checks, their planted faults and
 floorplan with `signoff run --early` on the top floorplan and the planted
 faults of the top's scripts.
 
-`make signoff` rebuilds both levels to GDS, the top through its clock balance
-and hold repair on the routed database (`make top-eco`), runs the command on
+`make signoff` rebuilds both levels to GDS, the top through its two rounds
+of clock balance and hold repair on the routed database (`make top-eco`), runs the command on
 each and then the project's own scripts: target checks, the top's clock
 latency by region, the layout digests against `runs/layout_digests.txt`, the
 hand-off views with their scan chain files, the integration tables, the long
