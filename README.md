@@ -48,8 +48,11 @@ the 44 ps bar.
 `signoff run --release` gives SIGNOFF PASS on both levels (build folders
 `build/signoff/cpr_tile.release` and `build/signoff/cpr_top.release`). The
 project's own pending list is not empty (below), so release 1.0 is not
-declared. Flat timing of both netlists passes at SS and FF in both modes
-(hold +11 ps at FF, +44 ps into the tiles and +26 ps out of them).
+declared. On the final layouts, flat timing of both netlists
+(`make flat-timing`) passes at SS and FF in both modes (hold +11 ps at FF,
++44 ps into the tiles and +26 ps out of them), and the scan shift simulation
+of the top's final netlist (`make scan-top`) shifted its 8 chains (14,027
+scan flip-flops, the tiles' included) with `SCAN PASS`.
 
 Open: the mean clock insertion of the top is 341.3 ps at SS against the
 project's own bar of 296 ps. The tiles' clock pins are reached at about 197
