@@ -46,7 +46,7 @@ views written and read back               ``VIEW READBACK PASS`` on both levels,
                                           remainder 6.2 ps against 10 ps
 integration notes and power               ``doc/integration.rst`` with generated tables;          ``runs/power.rst``
                                           ``runs/power.rst`` on the final layouts
-``make signoff`` from a clean checkout    started on ``545d388``, see the README                                              ``runs/index.rst``
+``make signoff`` from a clean checkout    on ``545d388``: same layouts and figures, exit 2        ``runs/index.rst``
 ========================================  ======================================================  ==============================
 
 Deliverables

@@ -91,3 +91,27 @@ the final top, SIGNOFF PASS); they give sign-off's setup at SS and hold at FF.
 .. _cpr_top_route.rst: cpr_top_route.rst
 .. _cpr_top_grid.rst: cpr_top_grid.rst
 .. _cpr_top_clock.rst: cpr_top_clock.rst
+
+Clean-checkout rebuild
+----------------------
+
+``make signoff`` ran from a clean checkout of commit ``545d388`` (whose flow
+is that of the final top) into an empty ``build/``, started at 04:04 UTC with
+an empty ``HOME``. The tile rebuilt to the recorded layout digest
+(``8187f5bda8bb6f08``) with SIGNOFF PASS, and the top through both repair
+rounds to run ``5f0f7004144c-dacb5aa5990c-eco-0862a553647a-trim-ca583674ac91``
+with the same keys as the recorded run: its ``6_final.odb``, ``6_final.v``
+and ``6_final.sdc`` are byte for byte those of the recorded run, its SPEF
+differs in the date line only, and its routed DEF has the recorded digest
+``c67f80bb98872754`` (checked by ``scripts/layout_digest.py`` against
+``runs/layout_digests.txt`` of a later commit). The two GDS files differ
+byte for byte and were not compared further. Its sign-off gave SIGNOFF PASS with 30 checks and the same
+figures (setup +14.9 ps at SS, hold +11.1 ps at FF, 104.7 mW, 30,773 cells),
+its target checks the same skew (30.1 / 27.4 ps) and mean insertion (341.3
+ps), the integration tables equal to those committed, and ``make regress``,
+the four-state check and both scan shift simulations passed. Flat timing passed at SS and FF in both modes. The run took 183 minutes and
+ended with exit status 2 from the two steps below.
+
+Two steps failed, both written down here: ``top-final-check`` on the mean
+insertion (the open row of ``signoff/pending``), and ``top-digest``, since
+the digest of the final top was recorded only after ``545d388``.

@@ -112,10 +112,12 @@ from the generated tables (`doc/integration_tables.rst`, from the final
 runs), and the power report (`runs/power.rst`) is of the final layouts.
 
 A `make signoff` from a clean checkout of commit `545d388` into an empty
-`build/` was started at 04:04 UTC; its result is recorded in
-`runs/index.rst` once it has finished. An earlier clean checkout of
-`162e503`, stopped when the first repair round changed, rebuilt the tile to
-the recorded layout digest with SIGNOFF PASS.
+`build/` (183 minutes, record in `runs/index.rst`, section "Clean-checkout
+rebuild") rebuilt the tile to its recorded digest and the final top to the
+recorded database (`6_final.odb` byte for byte, routed DEF digest equal),
+with SIGNOFF PASS on both and the figures of this README. It ended with exit
+status 2 from two steps: the top's target check on the mean insertion (open,
+above) and the top's digest check, whose record was added after `545d388`.
 
 ## Targets and results
 
