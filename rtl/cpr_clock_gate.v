@@ -5,7 +5,7 @@ module cpr_clock_gate (
   output wire gated_clk
 );
 
-  ICGx1_ASAP7_75t_R u_icg (
+  ICGx2_ASAP7_75t_SL u_icg (
     .CLK(clk),
     .ENA(enable),
     .SE(scan_en),

@@ -49,7 +49,7 @@ for folder in design.get("inc", []):
     print(f"+incdir+{path}")
 
 print(os.path.join(repo, "tb/cpr_fourstate_tb.v"))
-for model in ["fakeregfile_64x64.v", "fakeram7_256x32.v", "ICGx1_ASAP7_75t_R.v"]:
+for model in ["fakeregfile_64x64.v", "fakeram7_256x32.v", "ICGx2_ASAP7_75t_SL.v"]:
     print(os.path.join(repo, "models", model))
 
 files = []

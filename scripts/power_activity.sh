@@ -43,7 +43,7 @@ EOF
 ) || fail "cannot read $design"
 [ -n "$sources" ] || fail "$design names no RTL"
 period_ps=$(python3 -c "print(round($period_ns * 1000))")
-models="models/fakeregfile_64x64.v models/fakeram7_256x32.v models/ICGx1_ASAP7_75t_R.v"
+models="models/fakeregfile_64x64.v models/fakeram7_256x32.v models/ICGx2_ASAP7_75t_SL.v"
 for file in $models $sources tb/cpr_tb.sv scripts/power_record.sv scripts/power_replay.sv; do
     [ -f "$file" ] || fail "missing $file"
 done

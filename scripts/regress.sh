@@ -96,7 +96,7 @@ timeout "$compile_seconds" verilator --binary --timing --timescale 1ns/1ps -Wno-
     -Wno-UNOPTFLAT -Wno-MODDUP -Wno-TIMESCALEMOD -Wno-ZERODLY --x-initial unique --x-assign unique \
     -j "$jobs" --Mdir "$objects" --top-module cpr_tb -o bench -GSTIM_DEPTH="$depth" -GEXP_DEPTH="$depth" \
     -I"$rtl" "$repo/models/fakeregfile_64x64.v" "$repo/models/fakeram7_256x32.v" \
-    "$repo/models/ICGx1_ASAP7_75t_R.v" "$rtl"/*.v "$repo/tb/cpr_tb.sv" "$repo/tb/cpr_tile_watch.sv" \
+    "$repo/models/ICGx2_ASAP7_75t_SL.v" "$rtl"/*.v "$repo/tb/cpr_tb.sv" "$repo/tb/cpr_tile_watch.sv" \
     > "$logs/build.log" 2>&1 \
     || fail "the bench did not build (log $logs/build.log)"
 [ -x "$objects/bench" ] || fail "verilator wrote no bench"

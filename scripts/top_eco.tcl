@@ -347,7 +347,7 @@ if {$::env(ECO_BALANCE) eq "taps"} {
             incr y $sink_y
         }
         set name clkbuf_split_[$net getName]
-        set buffer [odb::dbInst_create $block [[ord::get_db] findMaster BUFx12f_ASAP7_75t_L] $name]
+        set buffer [odb::dbInst_create $block [[ord::get_db] findMaster BUFx12f_ASAP7_75t_SL] $name]
         $buffer setLocation [expr {$x / [llength $far]}] [expr {$y / [llength $far]}]
         $buffer setPlacementStatus PLACED
         set far_net [odb::dbNet_create $block ${name}_net]
@@ -368,8 +368,8 @@ if {$::env(ECO_BALANCE) eq "taps"} {
     # BUFx2 buffers then go in series ahead of every early tap until it lies within 6 ps of the latest region,
     # counting what the region's own buffers added in the round before. A last buffer of a size between BUFx2 and
     # BUFx8 takes up the remainder.
-    set sizes {BUFx24_ASAP7_75t_L BUFx16f_ASAP7_75t_L BUFx12f_ASAP7_75t_L BUFx10_ASAP7_75t_L BUFx8_ASAP7_75t_L
-        BUFx6f_ASAP7_75t_L BUFx4f_ASAP7_75t_L}
+    set sizes {BUFx24_ASAP7_75t_SL BUFx16f_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL BUFx10_ASAP7_75t_SL BUFx8_ASAP7_75t_SL
+        BUFx6f_ASAP7_75t_SL BUFx4f_ASAP7_75t_SL}
     for {set round 0} {$round < 3} {incr round} {
         set latest [lindex [lsort -real -decreasing -stride 2 -index 1 $latency] 0]
         set tap_inst [[dict get $regions $latest] getInst]
@@ -402,7 +402,7 @@ if {$::env(ECO_BALANCE) eq "taps"} {
             set count [expr {int(($gap - 6) / $delay + 0.5)}]
             if {$count < 1} continue
             for {set index 0} {$index < $count} {incr index} {
-                insert_pad $tap BUFx2_ASAP7_75t_L clk_eco_pad_${region}_$padded
+                insert_pad $tap BUFx2_ASAP7_75t_SL clk_eco_pad_${region}_$padded
                 incr padded
                 incr added
             }
@@ -416,7 +416,7 @@ if {$::env(ECO_BALANCE) eq "taps"} {
     }
 
     # last pad of a region still early, of the size that brings it nearest the target
-    set trims {BUFx8_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx4_ASAP7_75t_L BUFx3_ASAP7_75t_L BUFx2_ASAP7_75t_L}
+    set trims {BUFx8_ASAP7_75t_SL BUFx6f_ASAP7_75t_SL BUFx4_ASAP7_75t_SL BUFx3_ASAP7_75t_SL BUFx2_ASAP7_75t_SL}
     dict for {region tap} $regions {
         set gap [expr {$target - [dict get $latency $region]}]
         if {$gap < 6} continue
@@ -450,8 +450,8 @@ if {$::env(ECO_BALANCE) eq "taps"} {
     # size up or down, by the step that lowers the score most, as long as no pin that the cell drives passes 50 ps of
     # slew at SS or the slew that it had (sign-off's clock slew bar is 60 ps at TT). The buffers' positions and wires
     # stay, so every step reads the extraction true.
-    set sizes {BUFx2_ASAP7_75t_L BUFx3_ASAP7_75t_L BUFx4_ASAP7_75t_L BUFx4f_ASAP7_75t_L BUFx6f_ASAP7_75t_L
-        BUFx8_ASAP7_75t_L BUFx10_ASAP7_75t_L BUFx12f_ASAP7_75t_L BUFx16f_ASAP7_75t_L BUFx24_ASAP7_75t_L}
+    set sizes {BUFx2_ASAP7_75t_SL BUFx3_ASAP7_75t_SL BUFx4_ASAP7_75t_SL BUFx4f_ASAP7_75t_SL BUFx6f_ASAP7_75t_SL
+        BUFx8_ASAP7_75t_SL BUFx10_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL BUFx16f_ASAP7_75t_SL BUFx24_ASAP7_75t_SL}
     set slew_limit 50.0
     set resized 0
     set groups [clock_groups $regions $tile_insertion]

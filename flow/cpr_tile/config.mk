@@ -57,4 +57,8 @@ export SKIP_CTS_REPAIR_TIMING = 1
 # (placement parasitics, the tree alone), with 170 clock cells in place of 268.
 export CTS_CLUSTER_SIZE = 40
 export CTS_CLUSTER_DIAMETER = 60
+# The tree is built from SLVT buffers. In LVT its buffers gave 148.5 ps of mean insertion at SS after the tree, and
+# 128.6 ps in SLVT, and 112.4 ps with ICGx2 SLVT clock gates in place of ICGx1 RVT (placement parasitics, one
+# placement).
+export CTS_BUF_LIST = BUFx16f_ASAP7_75t_SL BUFx24_ASAP7_75t_SL
 export POST_CTS_TCL = flow/common/post_cts.tcl

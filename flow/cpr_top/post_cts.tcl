@@ -115,7 +115,7 @@ set regions [clock_regions]
 # padding. A BUFx2 ahead of a tap adds about 20 ps at SS. The first round counts 25 ps a buffer, later rounds what
 # the region's own buffers added. A round adds a buffer wherever the remaining gap is at least two thirds of one,
 # so that no region passes the latest by more than about 7 ps.
-set pad_master [[ord::get_db] findMaster BUFx2_ASAP7_75t_L]
+set pad_master [[ord::get_db] findMaster BUFx2_ASAP7_75t_SL]
 set_propagated_clock [all_clocks]
 set padded 0
 set step {}
@@ -166,8 +166,8 @@ for {set round 0} {$round < 6} {incr round} {
 # trim the taps
 # A pad buffer moves a region by 20 to 30 ps, so the last gap of each region is closed by the tap's drive strength:
 # weaker taps for regions still early, a stronger one for a region past the target.
-set trims {BUFx16f_ASAP7_75t_L BUFx12f_ASAP7_75t_L BUFx10_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx6f_ASAP7_75t_L
-    BUFx4f_ASAP7_75t_L}
+set trims {BUFx16f_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL BUFx10_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx6f_ASAP7_75t_SL
+    BUFx4f_ASAP7_75t_SL}
 estimate_parasitics -placement
 dict for {region entry} $regions {
     set first [lindex $entry 0]
@@ -175,7 +175,7 @@ dict for {region entry} $regions {
     if {![string match clk_tap_* [$inst getName]]} continue
     set value [region_latency $entry $tile_insertion]
     if {$value > $target + 4} {
-        set candidates {BUFx24_ASAP7_75t_L}
+        set candidates {BUFx24_ASAP7_75t_SL}
     } elseif {$value < $target - 4} {
         set candidates [lrange $trims 1 end]
     } else {

@@ -97,8 +97,8 @@ foreach region {west_south west_north east_south east_middle east_north strip_no
 # buffers of the trunk, spine and taps
 # Each is placed on a row at the given point, and the detailed placement after the tree moves it to the nearest
 # free site.
-set trunk_master [[ord::get_db] findMaster BUFx24_ASAP7_75t_L]
-set tap_master [[ord::get_db] findMaster BUFx16f_ASAP7_75t_L]
+set trunk_master [[ord::get_db] findMaster BUFx24_ASAP7_75t_SL]
+set tap_master [[ord::get_db] findMaster BUFx16f_ASAP7_75t_SL]
 # A buffer's output net takes its name with the suffix _net. Instances and nets share one name space in a Verilog
 # netlist, and a net named after its driver also lost its parasitics when the route's extraction was read back.
 proc place_clock_buffer {name master x y input} {
@@ -137,6 +137,11 @@ lassign $column_x column_0 column_1 column_2 column_3
 set spine_west [place_clock_buffer clk_spine_west $trunk_master [expr {($column_0 + $column_1) / 2}] $spine_y $centre]
 set spine_east [place_clock_buffer clk_spine_east $trunk_master [expr {($column_2 + $column_3) / 2}] $spine_y $centre]
 
+# west band driver beside the west spine buffer
+# The two west band taps hang on 120 um of wire each. On the west spine buffer they slowed the tile columns behind
+# it by 15 to 20 ps, so they get a driver of their own from the centre.
+set west_band [place_clock_buffer clk_west_band $trunk_master [expr {($column_0 + $column_1) / 2}] $spine_y $centre]
+
 # tile columns
 # Each pair of tiles gets its own tap, which keeps their 18 fF of clock pins off the spine.
 foreach x $column_x input [list $spine_west $spine_west $spine_east $spine_east] index {0 1 2 3} {
@@ -145,7 +150,8 @@ foreach x $column_x input [list $spine_west $spine_west $spine_east $spine_east]
 }
 
 # risers to the strips in the neighbour channels between the first two and the last two columns, and the driver
-# of the east band at the east end of the spine
+# of the east band at the east end of the spine, fed from the centre so that its 1,500 registers have one buffer
+# fewer ahead of them
 set gaps {}
 foreach box $tile_boxes {
     lappend gaps [$box xMin] [$box xMax]
@@ -155,11 +161,11 @@ set riser_west_x [expr {([lindex $gaps 1] + [lindex $gaps 2]) / 2}]
 set riser_east_x [expr {([lindex $gaps end-2] + [lindex $gaps end-1]) / 2}]
 set riser_west [place_clock_buffer clk_riser_west $trunk_master $riser_west_x $spine_y $spine_west]
 set riser_east [place_clock_buffer clk_riser_east $trunk_master $riser_east_x $spine_y $spine_east]
-set east_band [place_clock_buffer clk_east_band $trunk_master [expr {$array_east + 2 * $dbu}] $spine_y $spine_east]
+set east_band [place_clock_buffer clk_east_band $trunk_master [expr {$array_east + 2 * $dbu}] $spine_y $centre]
 
 # taps at the centre of their sinks
 set taps {
-    west_south spine_west west_north spine_west channel_west spine_west
+    west_south west_band west_north west_band channel_west spine_west
     strip_north_0 riser_west strip_north_1 riser_west strip_south_0 riser_west strip_south_1 riser_west
     strip_north_2 riser_east strip_north_3 riser_east strip_south_2 riser_east strip_south_3 riser_east
     channel_east spine_east east_south east_band east_middle east_band east_north east_band
@@ -191,6 +197,6 @@ set ::env(CTS_ARGS) "$::env(CTS_ARGS) -clk_nets {$tap_nets pclk}"
 # wide wires met vias and the clock pin (six router violations that did not clear), so the width stays the layer's.
 create_ndr -name clock_trunk -spacing *2
 foreach name {clk clk_trunk_head_net clk_trunk_centre_net clk_spine_west_net clk_spine_east_net clk_riser_west_net
-    clk_riser_east_net clk_east_band_net} {
+    clk_riser_east_net clk_east_band_net clk_west_band_net} {
     assign_ndr -ndr clock_trunk -net $name
 }

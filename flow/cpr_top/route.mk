@@ -5,8 +5,10 @@ include flow/cpr_top/config.mk
 # clock tree
 export PRE_CTS_TCL = flow/cpr_top/pre_cts.tcl
 # flow/cpr_top/pre_cts.tcl adds the tap nets below which the builder grows the leaf trees. Leaves of up to 60
-# registers within 80 um.
-export CTS_ARGS = -sink_clustering_enable -repair_clock_nets -sink_clustering_size 60 -sink_clustering_max_diameter 80
+# registers within 80 um, in SLVT like the trunk and the tile's tree, so that the tile's registers and the top's
+# follow the same corners.
+export CTS_ARGS = -sink_clustering_enable -repair_clock_nets -sink_clustering_size 60 -sink_clustering_max_diameter 80 \
+	-buf_list {BUFx24_ASAP7_75t_SL BUFx16f_ASAP7_75t_SL}
 export POST_CTS_TCL = flow/cpr_top/post_cts.tcl
 
 # global route

@@ -1,5 +1,5 @@
-// model of the kit cell ICGx1_ASAP7_75t_R for simulation
-module ICGx1_ASAP7_75t_R (
+// model of the kit cell ICGx2_ASAP7_75t_SL for simulation
+module ICGx2_ASAP7_75t_SL (
   input  wire CLK,
   input  wire ENA,
   input  wire SE,
