@@ -9,7 +9,7 @@ cpr_tile,excepted_endpoints,0
 cpr_tile,exceptions,2
 cpr_tile,hold_slack_ns,0.015269
 cpr_tile,period_ns,0.888
-cpr_tile,power_mw,8.07436
+cpr_tile,power_mw,8.49551
 cpr_tile,setup_slack_ns,0.023608
 cpr_tile,synth_cells,18293
 cpr_tile,timed_endpoints,5940

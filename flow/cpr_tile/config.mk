@@ -52,13 +52,12 @@ export POST_DETAIL_PLACE_TCL = flow/common/supply_connect.tcl
 # clock tree and routing
 export MAX_ROUTING_LAYER = M6
 export SKIP_CTS_REPAIR_TIMING = 1
-# Leaves of up to 40 registers within 60 um drive at 27 ps of slew and take one level out of the register tree.
-# On the first pass's placement that moved the mean insertion at SS from 202 to 186 ps and the skew from 16 to 11 ps
-# (placement parasitics, the tree alone), with 170 clock cells in place of 268.
-export CTS_CLUSTER_SIZE = 40
-export CTS_CLUSTER_DIAMETER = 60
-# The tree is built from SLVT buffers. In LVT its buffers gave 148.5 ps of mean insertion at SS after the tree, and
-# 128.6 ps in SLVT, and 112.4 ps with ICGx2 SLVT clock gates in place of ICGx1 RVT (placement parasitics, one
+# The tree is built from SLVT buffers. In LVT its buffers gave 148.5 ps of mean insertion at SS after the tree, in
+# SLVT 128.6 ps, and 112.4 ps with ICGx2 SLVT clock gates in place of ICGx1 RVT (placement parasitics, one
 # placement).
 export CTS_BUF_LIST = BUFx16f_ASAP7_75t_SL BUFx24_ASAP7_75t_SL
+# Leaves take up to 30 registers within 40 um. At 40 registers within 60 um one routed leaf read 65 ps of slew at
+# TT on its far pins, against 23 ps at global route and a limit of 60.
+export CTS_CLUSTER_SIZE = 30
+export CTS_CLUSTER_DIAMETER = 40
 export POST_CTS_TCL = flow/common/post_cts.tcl
