@@ -26,7 +26,7 @@ gui::set_display_controls "Misc/Scale bar" visible true
 # trunk, spine and taps highlighted
 set trunk {}
 foreach inst [[ord::get_db_block] getInsts] {
-    if {[regexp {^clk_(trunk|spine|riser|east_band|tap)_} [$inst getName]]} {
+    if {[regexp {^clk_(trunk|spine|riser|east_band|west_band|tap)(_|$)} [$inst getName]]} {
         lappend trunk [[$inst findITerm Y] getNet]
     }
 }

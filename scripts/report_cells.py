@@ -43,7 +43,7 @@ INSERTED = [
     (r"^clkbuf_split_", "clock leaf split buffers of the routed top", {"final"}, [r"FLW-0942"]),
     (r"^clkbuf_", "clock tree buffers", {"clock tree"}, [r"CTS-0018"]),
     (r"^delaybuf_", "clock tree delay buffers", {"clock tree"}, [r"CTS-0036"]),
-    (r"^clk_(trunk|spine|riser|tap|pad|east_band)", "clock trunk and tap buffers", {"clock tree"}, [r"FLW-09"]),
+    (r"^clk_(trunk|spine|riser|tap|pad|east_band|west_band)", "clock trunk and tap buffers", {"clock tree"}, [r"FLW-09"]),
     (r"^clk_eco_pad_", "clock balance buffers of the routed top", {"final"}, [r"FLW-0935"]),
     (r"^clkload\d*$", "clock tree load cells", {"clock tree"}, [r"CTS-0018"]),
     (r"^hold\d*$", "hold buffers", {"clock tree", "global route", "final"}, [r"RSZ-0032"]),

@@ -308,11 +308,14 @@ if {$::env(ECO_BALANCE) eq "taps"} {
     # more than 64 at SS, so every leaf with a register over 55 ps at SS keeps its nearer half of the registers, and
     # the farther half goes to a BUFx12f at its centre, fed from the leaf buffer's own input. A sink moved off an
     # extracted net leaves that net's parasitics as they were; the new buffer and its net read without wires here
-    # and extracted in the second round.
+    # and extracted in the second round. The builder's upper levels drive registers too: on run
+    # b714098595a6-54f336df7485-eco-a8270a7abc26-trim-00ced369e18d two registers on clknet_4_12_0_clk_tap_channel_west_net,
+    # 21 ps of wire from their buffer, read 64.4 ps at TT, so every builder net is split alike, however few its
+    # registers.
     set split_nets {}
     set leaves {}
     foreach net [lsort -command {apply {{a b} {string compare [$a getName] [$b getName]}}} [$block getNets]] {
-        if {[$net getSigType] ne "CLOCK" || ![string match clknet_leaf_* [$net getName]]} continue
+        if {[$net getSigType] ne "CLOCK" || ![string match clknet_* [$net getName]]} continue
         set worst 0
         set sinks {}
         set driver ""
@@ -325,7 +328,7 @@ if {$::env(ECO_BALANCE) eq "taps"} {
                 set worst [expr {max($worst, [get_property $pin slew_max_rise])}]
             }
         }
-        if {$worst > 55.0 && $driver ne "" && [llength $sinks] >= 4} {
+        if {$worst > 55.0 && $driver ne ""} {
             lappend leaves [list $net $driver $sinks $worst]
         }
     }
