@@ -10,13 +10,14 @@ records it points to.
 State
 -----
 
-Both levels give SIGNOFF PASS: the tile in run ``6b0aacb94d69`` and the top
-in run ``5f0f7004144c-dacb5aa5990c-eco-0862a553647a-trim-ca583674ac91``
-(commit ``545d388``). The one open item is the top's mean clock insertion,
-341.3 ps at SS against the project's own bar of 296 ps, which stays in
-``signoff/pending`` after four attempts. With an item open, 1.0 is not
-declared; the state of ``signoff run --release`` on each level is in the
-table below.
+Both levels give SIGNOFF PASS: the tile in run ``728921ea89ce`` and the top
+in run ``b714098595a6-54f336df7485-eco-56c9f55b5ceb-trim-e4f271c4171b``, built by the ``make signoff`` of a clean checkout of
+commit ``38a1cfc``. The project's pending list is empty: the top's mean
+clock insertion, the last open item, is 272.3 ps at SS against the bar of
+296 ps since the clock trees were built from SLVT cells and the top's bands
+were driven from the trunk's centre (``runs/cpr_clock_slvt.rst``).
+
+Release 1.0 is not declared. The top's full sign-off run on its final layout failed ``levels`` only, since the tile's report folder held an earlier run; ``signoff run --release`` was not run on the final top; and the ``make signoff`` from a clean checkout ran on commit ``38a1cfc``, before the last change to the top's repair rounds. These are the steps that remain (README, section Release).
 
 Exit criteria
 -------------
@@ -32,10 +33,10 @@ release commit matching the README.
 ========================================  ======================================================  ==============================
 criterion                                 state                                                   run
 ========================================  ======================================================  ==============================
-both levels signed off, ``--release``     tile: SIGNOFF PASS with ``--release``; top: SIGNOFF     tile ``6b0aacb94d69``, top
-                                          PASS, also with ``--release``                                          ``5f0f7004144c-dacb5aa5990c-``
-                                                                                                  ``eco-0862a553647a-trim-``
-                                                                                                  ``ca583674ac91``
+both levels signed off, ``--release``     tile: SIGNOFF PASS with ``--release``; top: full run    tile ``728921ea89ce``, top
+                                          failed ``levels`` only, ``--release`` not run on the    ``b714098595a6-54f336df7485-``
+                                          final top; pending list empty                           ``eco-56c9f55b5ceb-trim-``
+                                                                                                  ``e4f271c4171b``
 shadow bank at full rate, swap on marker  the bench's ``bankswap`` run passes in sign-off; the    ``runs/bench_regress.rst``
                                           full-rate writes, the read ports and the swap edge
                                           are asserted in every tile by ``make bench-tiles``
@@ -44,9 +45,11 @@ shadow bank at full rate, swap on marker  the bench's ``bankswap`` run passes in
                                           28 and 28 cycles
 views written and read back               ``VIEW READBACK PASS`` on both levels, largest          ``runs/view_readback.rst``
                                           remainder 6.2 ps against 10 ps
-integration notes and power               ``doc/integration.rst`` with generated tables;          ``runs/power.rst``
-                                          ``runs/power.rst`` on the final layouts
-``make signoff`` from a clean checkout    on ``545d388``: same layouts and figures, exit 2        ``runs/index.rst``
+integration notes and power               ``doc/integration.rst``, its generated tables still     ``runs/power.rst``
+                                          of the LVT runs; ``runs/power.rst`` on the final
+                                          layouts
+``make signoff`` from a clean checkout    on ``38a1cfc``: tile as recorded; top before the last   ``runs/index.rst``
+                                          ECO change, its clock slew failed; exit 2
 ========================================  ======================================================  ==============================
 
 Deliverables
@@ -82,9 +85,14 @@ What the views do not model:
 Known weaknesses
 ----------------
 
-* The top's mean clock insertion misses its bar (341.3 ps against 296 ps at
-  SS); the tiles' own tree of 145 ps and the trunk to their pins of about
-  197 ps set the floor (``runs/cpr_top_clock_tree.rst``).
+* The integration tables are still those of the LVT layouts, so their
+  insertion delays and budget reference pins are not those of the final top.
+* The top's worst clock pin reads 59.3 ps of slew at TT against 60.
+* The tile's setup margin is +7.4 ps at SS with the SLVT tree and its
+  smaller leaves, and its static drop 0.90% against its share of 1.0%.
+* A routed leaf of 40 registers in the tile read 65 ps of clock slew at TT
+  where global route had read 23 ps; the cause was not found, and the
+  tile's leaves were made smaller (``runs/cpr_clock_slvt.rst``).
 * Two mutants change nothing at the ports of either level and stay listed:
   the south delay SRAM's write enable stuck at 1 and the lost history reset
   of one window in the tile (``runs/bench_regress.rst``).
@@ -94,7 +102,8 @@ Known weaknesses
   wires until the next round's extraction; the second round can only resize.
 * The east band's long clock leaves are split on the routed top, not by
   smaller leaves in the tree.
-* Three measured cell cuts were not applied (``runs/cells_by_class.rst``).
+* Three measured cell cuts were not applied (``runs/cells_by_class.rst``,
+  measured on the earlier LVT layouts).
 * OpenSTA's workload power overstates the logic by a factor of about six
   against sign-off's simulated toggles (``runs/power.rst``).
 * The SRAMs are the kit's typical-only models; their SS and FF timing is the

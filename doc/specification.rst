@@ -520,12 +520,15 @@ east band           delay SRAMs with their pins toward the de-rotation,
 The core clock enters at the middle of the north edge. A buffer in the north
 strip drives a trunk to a buffer at the die centre in the middle channel, and
 that drives a spine buffer on each side, midway between the clock pins of two
-tile columns. The spine buffers feed a tap buffer for each tile column, for
-the west band (north and south halves) and for the middle channel (west and
-east halves), and a riser buffer in the neighbour channel of each half,
-which feeds a tap for each quarter of the north and south strips. A buffer at
-the east end of the spine feeds three taps in the east band, one for each
-third of its height. Every tap stands at the centre of its registers, and the
+tile columns. The spine buffers feed a tap buffer for each tile column and
+for the middle channel (west and east halves), and a riser buffer in the
+neighbour channel of each half, which feeds a tap for each quarter of the
+north and south strips. The centre buffer also drives a west band buffer
+beside the west spine buffer, which feeds the west band's taps (north and
+south halves), and a buffer at the east end of the spine, which feeds three
+taps in the east band, one for each third of its height. The trees of both
+levels are built from SLVT buffers, and the tile's clock gates are SLVT
+cells. Every tap stands at the centre of its registers, and the
 tree builder grows the leaf trees below the registers' taps. The trunk, spine
 and riser nets are routed at twice the minimum spacing. Each SRAM gets a leaf
 buffer of its own beside the nearest register leaf of the east band, on the

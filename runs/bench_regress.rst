@@ -125,8 +125,14 @@ landed 8 swaps on their markers:
     REGRESS PASS: 262144 blocks (2097152 symbols) over seeds 1 2 3 4 5 6 7 8 in 41 s
 
 The short form (``make regress-short``, 2 seeds of 8,192 blocks) took 25 s
-and passed with the same figures. The nine directed runs with every tile
-watched (``make bench-tiles``) took 17 s and passed.
+and passed with the same figures. The clean-checkout ``make signoff`` of
+commit ``38a1cfc``, whose clock gate wrapper instantiates the ICGx2 SLVT cell,
+ran the long form again with the same seeds and lengths::
+
+    REGRESS PASS: 262144 blocks (2097152 symbols) over seeds 1 2 3 4 5 6 7 8 in 53 s
+
+The nine directed runs with every tile watched (``make bench-tiles``) took
+17 s and passed.
 
 Not checked
 -----------

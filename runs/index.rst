@@ -47,7 +47,7 @@ cpr_tile    6b0aacb94d69               global route       +8.5       0          
 cpr_tile    6b0aacb94d69               final, 58.1%       +23.6      0           +15.3     0         0      20,337    `cpr_tile_outline.rst`_
 cpr_top     5f0f7004144c               placement, repair  +10.6      0           -12.4     n/a       n/a    27,456    `cpr_top_clock_tree.rst`_
 cpr_top     5f0f7004144c-345adc4f6ba8  clock tree         +8.7       0           +19.8     n/a       n/a    30,453    `cpr_top_clock_tree.rst`_
-cpr_top     5f0f7004144c-345adc4f6ba8  final, 3 DRT viol. +25.8      0           +7.5      0         n/a    30,453    `cpr_top_clock_tree.rst`_
+cpr_top     5f0f7004144c-345adc4f6ba8  final, DRT 3       +25.8      0           +7.5      0         n/a    30,453    `cpr_top_clock_tree.rst`_
 cpr_top     5f0f7004144c-e1d65f0b7f64  clock tree         +1.4       0           +19.4     n/a       n/a    30,440    `cpr_top_clock_tree.rst`_
 cpr_top     5f0f7004144c-e1d65f0b7f64  global route       +0.2       0           +19.9     0         n/a    30,685    `cpr_top_clock_tree.rst`_
 cpr_top     5f0f7004144c-e1d65f0b7f64  final              +25.7      0           -8.0      0         n/a    30,685    `cpr_top_clock_tree.rst`_
@@ -58,6 +58,17 @@ cpr_top     5f0f7004144c-dacb5aa5990c  global route       +0.2       0          
 cpr_top     5f0f7004144c-dacb5aa5990c  final              +24.9      0           +3.0      0         n/a    30,685    `cpr_top_clock_tree.rst`_
 cpr_top     31776815-trim-ff8774bf64   rounds, clocks     +13.8      0           +10.1     0         0      30,698    `cpr_top_clock_tree.rst`_
 cpr_top     0862a553-trim-ca583674ac   rounds, final      +14.9      0           +11.1     0         0      30,773    `cpr_top_clock_tree.rst`_
+cpr_tile    ad25302825ba               final, clocks      +26.5      0           +15.9     0         0      n/a       `cpr_clock_slvt.rst`_
+cpr_tile    728921ea89ce               placement, repair  +6.8       0           +14.9     n/a       n/a    18,804    `cpr_clock_slvt.rst`_
+cpr_tile    728921ea89ce               clock tree         +8.6       0           +20.0     n/a       n/a    20,143    `cpr_clock_slvt.rst`_
+cpr_tile    728921ea89ce               global route       +3.7       0           +20.0     0         n/a    20,239    `cpr_clock_slvt.rst`_
+cpr_tile    728921ea89ce               final, 58.0%       +7.4       0           +15.8     0         0      20,239    `cpr_clock_slvt.rst`_
+cpr_top     b714098595a6               placement, repair  +22.5      0           -10.7     n/a       n/a    27,495    `cpr_clock_slvt.rst`_
+cpr_top     b714098595a6-54f336df7485  clock tree         +6.1       0           +20.0     n/a       n/a    30,286    `cpr_clock_slvt.rst`_
+cpr_top     b714098595a6-54f336df7485  global route       +1.2       0           +20.0     0         n/a    30,579    `cpr_clock_slvt.rst`_
+cpr_top     b714098595a6-54f336df7485  final              +28.7      0           +8.6      0         n/a    30,579    `cpr_clock_slvt.rst`_
+cpr_top     a8270a7a-trim-00ced369e1   rounds, clocks     +12.9      0           +12.7     0         0      30,644    `cpr_clock_slvt.rst`_
+cpr_top     56c9f55b-trim-e4f271c417   rounds, final      +19.0      0           +10.0     0         0      30,646    `cpr_clock_slvt.rst`_
 ==========  =========================  =================  =========  ==========  ========  ========  =====  ========  ======================
 
 The top's overflow is the count of overflowing global-route cells in a trial
@@ -80,11 +91,17 @@ after its ``slack`` check). The two-round rows are repairs of the route
 ``5f0f7004144c-dacb5aa5990c-eco-317768157c51-trim-ff8774bf64a3``, whose
 sign-off failed only the ``clocks`` check on leaf slew and the stale hold rows
 of the pending list, and ``5f0f7004144c-dacb5aa5990c-eco-0862a553647a-trim-ca583674ac91``,
-the final top, SIGNOFF PASS); they give sign-off's setup at SS and hold at FF.
+the final top of the LVT trees, SIGNOFF PASS); they give sign-off's setup at SS and hold at FF. The rows of
+tile ``728921ea89ce`` and top ``b714098595a6`` on are the SLVT trees; the top's two-round rows are repairs of the
+route ``b714098595a6-54f336df7485`` (in full ``...-eco-a8270a7abc26-trim-00ced369e18d``, built in the
+clean checkout of ``38a1cfc``, whose sign-off failed clock slew on two registers, and
+``...-eco-56c9f55b5ceb-trim-e4f271c4171b``, the final top), with sign-off's setup at SS and hold at FF. Their
+cell counts are those of ``make top-cells``.
 
 .. _tile_trial.rst: tile_trial.rst
 .. _cpr_tile_outline.rst: cpr_tile_outline.rst
 .. _cpr_top_clock_tree.rst: cpr_top_clock_tree.rst
+.. _cpr_clock_slvt.rst: cpr_clock_slvt.rst
 .. _tile_place.rst: tile_place.rst
 .. _cpr_tile_route.rst: cpr_tile_route.rst
 .. _top_place.rst: top_place.rst
@@ -94,6 +111,27 @@ the final top, SIGNOFF PASS); they give sign-off's setup at SS and hold at FF.
 
 Clean-checkout rebuild
 ----------------------
+
+``make signoff`` ran from a clean checkout of commit ``38a1cfc`` (SLVT clock
+trees, the west and east band drivers, tile leaves of 30 registers) into an
+empty ``build/``, started at 09:48 UTC with an empty ``HOME``. The tile
+rebuilt to the layout of run ``728921ea89ce`` (digest ``ff369574e7120683``,
+recorded from the working build before that commit) and gave SIGNOFF PASS
+with 28 checks. The top was built to run
+``b714098595a6-54f336df7485-eco-a8270a7abc26-trim-00ced369e18d``: its target
+checks held (mean insertion 272.8 ps at SS, skew 26.9 / 24.6 ps), and its
+sign-off failed ``clocks`` on two registers (64.4 ps of slew at TT) and
+``record`` on power (108.74 mW against 104.7 mW recorded for the LVT top).
+``top-digest`` failed, since that top's digest was not recorded. The long
+regression, the four-state check and the tile's scan shift passed.
+Flat timing passed at SS and FF in both modes, and the top's scan shift simulation passed on that top. The run took 203 minutes and ended with exit status 2 from ``top-signoff`` and ``top-digest``.
+
+The repair rounds of commit ``7ea80f3``, which split the net of those two
+registers, were then run on the same route in the working build
+(``b714098595a6-54f336df7485-eco-56c9f55b5ceb-trim-e4f271c4171b``); that top has not been rebuilt from a clean checkout.
+
+The earlier rebuild, of the LVT layouts:
+
 
 ``make signoff`` ran from a clean checkout of commit ``545d388`` (whose flow
 is that of the final top) into an empty ``build/``, started at 04:04 UTC with

@@ -2,12 +2,14 @@ Power of both levels
 ====================
 
 The power of the block was estimated with OpenSTA's ``report_power`` on the
-final layouts of tile run ``6b0aacb94d69`` and top run
-``5f0f7004144c-dacb5aa5990c-eco-0862a553647a-trim-ca583674ac91``, each read with ``read_db`` and
-its final SPEF, one corner a session: TT (0.70 V) and SS (0.63 V). The
-requirements set no power limit, so the figures are an estimate and not a
-target. The bench and the RTL are those of commit ``82487d1``; the run was repeated
-with ``make power`` on the layouts named here.
+final layouts of tile run ``728921ea89ce`` and top run
+``b714098595a6-54f336df7485-eco-56c9f55b5ceb-trim-e4f271c4171b`` (SLVT clock
+trees, section "Final layouts"), and before that on the LVT layouts of tile
+run ``6b0aacb94d69`` and top run
+``5f0f7004144c-dacb5aa5990c-eco-0862a553647a-trim-ca583674ac91``, each read
+with ``read_db`` and its final SPEF, one corner a session: TT (0.70 V) and SS
+(0.63 V). The requirements set no power limit, so the figures are an
+estimate and not a target. Both were run with ``make power``.
 
 The tile's Liberty views carry no power data (``write_timing_model`` writes
 timing only), so each tile was computed flat from its own database and SPEF
@@ -71,6 +73,43 @@ their annotated activity. Tie cells are roots too and would take the default
 activity, so they are held constant. A macro pin has no supply in its view and
 so no switching power, so the nets that the SRAMs and tiles drive at the top
 are added from their capacitance and activity.
+
+Final layouts
+-------------
+
+Figures in mW from ``make power`` on the final layouts named above, the
+same activity and method. The tile row is the sum of the eight tiles.
+
+==========  ==========  ========  ==========  =========  ======  ==========  =======
+corner      activity    level     clock tree  registers  logic   SRAMs       total
+==========  ==========  ========  ==========  =========  ======  ==========  =======
+TT          workload    top       4.81        6.82       30.78   16.24       58.71
+TT          workload    8 tiles   12.83       26.51      222.98  none        262.32
+TT          vectorless  top       4.81        9.80       87.46   15.76       117.85
+TT          vectorless  8 tiles   19.13       44.28      508.30  none        571.70
+SS          workload    top       4.69        5.62       24.66   16.14       51.17
+SS          workload    8 tiles   12.86       21.92      178.97  none        213.76
+SS          vectorless  top       4.69        8.12       69.82   15.74       98.40
+SS          vectorless  8 tiles   18.64       36.64      400.25  none        455.54
+==========  ==========  ========  ==========  =========  ======  ==========  =======
+
+==========  ==========  ==========  ===============
+corner      activity    block (mW)  32 instances (W)
+==========  ==========  ==========  ===============
+TT          workload    321.0       10.27
+SS          workload    264.9       8.48
+TT          vectorless  689.6       22.07
+SS          vectorless  553.9       17.73
+==========  ==========  ==========  ===============
+
+The SLVT trees raise the tiles' clock tree from 9.35 to 12.83 mW at TT under
+the workload and the top's from 4.07 to 4.81 mW, and the block by 4.1 mW
+(1.3%). At SS the tiles' clock trees read 12.86 mW, as much as at TT, where
+the LVT trees read 7.74 mW at SS against 9.35 mW at TT; the split into
+leakage and switching was not examined. Sign-off's power check on the final layouts gave
+8.50 mW a tile and 108.78 mW for the top with its tiles and SRAMs.
+
+The sections below are those of the LVT layouts.
 
 Results
 -------

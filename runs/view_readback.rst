@@ -4,11 +4,14 @@ Hand-off views read back
 The hand-off views of both levels were read back in OpenROAD and OpenSTA and
 timed against the layouts they were written from: the top's views
 (``build/flow/cpr_top/views``) against the final top
-``5f0f7004144c-dacb5aa5990c-eco-0862a553647a-trim-ca583674ac91``, and the
+``b714098595a6-54f336df7485-eco-56c9f55b5ceb-trim-e4f271c4171b``, and the
 tile's views (``build/flow/cpr_tile/views``) against tile run
-``6b0aacb94d69`` as it stands in the top. Setup is read at SS and hold at FF, in the functional mode, one
-corner a session, for each port group. Both levels agree within the bound
-below (``scripts/view_readback.py``, ``make views-readback``).
+``728921ea89ce`` as it stands in the top. Setup is read at SS and hold at FF,
+in the functional mode, one corner a session, for each port group. Both
+levels agree within the bound below (``scripts/view_readback.py``,
+``make views-readback``). The same check had passed on the LVT layouts (top
+``5f0f7004144c-dacb5aa5990c-eco-0862a553647a-trim-ca583674ac91``, tile
+``6b0aacb94d69``), whose tables follow in section Results.
 
 Method
 ------
@@ -64,6 +67,18 @@ line or a session that does not finish.
 
 Results
 -------
+
+On the final layouts ``make views-readback`` gave ``VIEW READBACK PASS`` on
+both levels, with 46 groups reported. The largest remainder of a group
+compared on both sides is 6.2 ps (the top's ``scan_out`` at setup), and the
+hold rows of the top's ``out``, ``apb_out`` and ``scan_out`` are apart on the
+optimistic side only (156.6, 56.7 and 8.9 ps), which the bound allows::
+
+    VIEW_GROUP cpr_top slow setup scan_out: agree layout 95.2 view 101.5 ps, apart by 6.2 ps; signed-off layout 79.1 view 85.6 ps, derates cost the layout 16.2 ps (worst scan_out[2])
+    VIEW READBACK PASS cpr_top, allowance 10 ps, logs in build/readback/cpr_top
+    VIEW READBACK PASS cpr_tile, allowance 10 ps, logs in build/readback/cpr_tile
+
+The tables below are those of the LVT layouts.
 
 ``make views-readback`` on the final top
 ``5f0f7004144c-dacb5aa5990c-eco-0862a553647a-trim-ca583674ac91`` with its

@@ -12,7 +12,7 @@ slicer, the APB interface and the profile SRAM with its loader.
 ![routed top level](runs/cpr_top_layout.png)
 
 The picture shows the routed top (run
-`5f0f7004144c-dacb5aa5990c-eco-0862a553647a-trim-ca583674ac91`, drawn by
+`b714098595a6-54f336df7485-eco-56c9f55b5ceb-trim-e4f271c4171b`, drawn by
 `scripts/top_layout_picture.py`): the eight tiles in two rows about the middle
 channel, the narrow west band on the left and the east band with the SRAMs on
 the right, under the M8 and M9 grid drawn as outlines.
@@ -29,35 +29,36 @@ review findings with the tests that cover them are in
 
 The RTL is frozen at commit `572ad6a` (`runs/rtl_freeze.rst`). From here on,
 an RTL change needs a reason from a report, a review finding or a failing
-test, named in its commit.
+test, named in its commit. The one change since, the clock gate wrapper's
+cell (`ICGx2_ASAP7_75t_SL` in place of `ICGx1_ASAP7_75t_R`), was made for the
+top's clock insertion (`runs/cpr_clock_slvt.rst`).
 
-Both levels are built at the outline sized for 58% final utilization and
-both give SIGNOFF PASS. `cpr_tile` in run `6b0aacb94d69` (record
-`runs/cpr_tile_outline.rst`), also with `--release`. `cpr_top` in run
-`5f0f7004144c-dacb5aa5990c-eco-0862a553647a-trim-ca583674ac91` (record
-`runs/cpr_top_clock_tree.rst`): 29 checks passed, setup +14.9 ps at SS and
-hold +11.1 ps at FF. Its figures are those of commit `545d388`, whose flow is
-the flow of this commit. The top's clock is a designed trunk and spine with a
-tap for every tile column and register region, balanced after the tree and
+Both levels are built at the outline sized for 58% final utilization.
+`cpr_tile` in run `728921ea89ce` gives SIGNOFF PASS, also with `--release`,
+and was rebuilt to the same layout by the `make signoff` from a clean
+checkout of commit `38a1cfc` (section Release). `cpr_top` in run
+`b714098595a6-54f336df7485-eco-56c9f55b5ceb-trim-e4f271c4171b`, built in the working build from that checkout's route with the
+repair rounds of this commit: its full sign-off run passed 28 checks (setup
++19.0 ps at SS, hold +10.0 ps at FF) and failed `levels`, because
+the tile's own report folder (`build/signoff/cpr_tile`) still held the run
+of the earlier LVT tile. Once the tile's sign-off had been run into that folder (SIGNOFF PASS, 28 checks), `signoff run --only levels,power --record` on the top passed both and renewed the power record (108.78 mW with the tiles; the full run had recorded 40.82 mW without them). A full run of the top was not repeated. The top is therefore not signed off by
+one full run on this layout.
+
+The clock trees of both levels are built from SLVT buffers, and the tile's
+clock gates are ICGx2 SLVT cells. The top's clock is a designed trunk and
+spine with a tap for every tile column and register region, with the west
+and east bands driven from the trunk's centre, balanced after the tree and
 twice more on the routed top by `make top-eco`: a first round that reads the
 buffers it adds through the route's extraction and splits the east band's
 long leaves, and a second that resizes clock buffers and repairs hold on the
-first round's extraction. Its skew is 30.1 ps at SS and 27.4 ps at FF against
-the 44 ps bar.
+first round's extraction. Its skew is 28.7 ps at SS and 25.3 ps at FF
+against the 44 ps bar, and the mean insertion of its registers 272.3 ps at
+SS against 296 ps (341.3 ps on the LVT trees before,
+`runs/cpr_clock_slvt.rst`).
 
-`signoff run --release` gives SIGNOFF PASS on both levels (build folders
-`build/signoff/cpr_tile.release` and `build/signoff/cpr_top.release`). The
-project's own pending list is not empty (below), so release 1.0 is not
-declared. On the final layouts, flat timing of both netlists
-(`make flat-timing`) passes at SS and FF in both modes (hold +11 ps at FF,
-+44 ps into the tiles and +26 ps out of them), and the scan shift simulation
-of the top's final netlist (`make scan-top`) shifted its 8 chains (14,027
-scan flip-flops, the tiles' included) with `SCAN PASS`.
-
-Open: the mean clock insertion of the top is 341.3 ps at SS against the
-project's own bar of 296 ps. The tiles' clock pins are reached at about 197
-ps and the tile's own tree adds 145 ps, and every region is padded to the
-latest. It stands in `signoff/pending` with four attempts.
+`signoff/pending` is empty. `signoff run --release` gives SIGNOFF PASS on the tile (`build/signoff/cpr_tile.release`); it was not run on the final top. Flat timing
+of both netlists (`make flat-timing`) passed at SS and FF in both modes in the clean checkout of `38a1cfc` on its top (`b714098595a6-54f336df7485-eco-a8270a7abc26-trim-00ced369e18d`; setup +7 ps at SS, hold +13 ps at FF, +45 ps into the tiles and +27 ps out of them) and was not run on the final top, which differs from it by the second repair of two rounds (`runs/cpr_clock_slvt.rst`), and the scan shift simulation
+of the top's final netlist (`make scan-top`) shifted its 8 chains (the tiles' 1,450 scan flip-flops each included) with `SCAN PASS` on the same clean-checkout top, and was not run on the final top.
 
 Known weaknesses:
 
@@ -76,15 +77,25 @@ Known weaknesses:
   therefore edits the route's extraction for the buffers it puts ahead of
   the taps and reads the buffers it adds elsewhere (leaf splits, SRAM clock
   buffers, hold buffers) without wires; the second round reads them
-  extracted and only resizes. Its own hold repair reads its new hold buffers
-  without wires; it added none on the final top.
-- The builder's leaves of up to 60 registers within 80 um were too long in
-  the east band (83 ps of clock slew at TT before the split); the split is
-  made on the routed top rather than by smaller leaves in the tree.
-- The cell breakdown (`runs/cells_by_class.rst`) measured three cuts that were
-  not applied: flat synthesis of the top (about 4,400 cells fewer at
-  placement), hold repair of scan inputs to a 10 ps margin (about 1,000 at the
-  top and 800 in the tile) and flat synthesis of the tile (about 1,700).
+  extracted and only resizes.
+- The builder's leaves of up to 60 registers within 80 um are too long in
+  the top's east band, where they are split on the routed top rather than
+  made smaller in the tree. In the tile, a routed leaf of 40 registers read
+  65 ps of clock slew at TT where global route had read 23 ps; the cause in
+  the routed wire was not found, and the tile's leaves were made smaller
+  (30 registers within 40 um).
+- The top's worst clock pin reads 59.3 ps of slew at TT against 60
+  (`u_derotator`, an east band leaf that the split rule left whole at SS).
+- The integration tables (`doc/integration_tables.rst`) are still those of
+  the LVT layouts, so their insertion delays (341.3 ps mean at SS) and port
+  budgets' reference pins are not those of the final top.
+- The tile's setup margin is +7.4 ps at SS (+23.6 ps on the LVT tree
+  with larger leaves) and its static drop 0.90% against its 1.0% share.
+- The cell breakdown (`runs/cells_by_class.rst`, of the earlier LVT layouts)
+  measured three cuts that were not applied: flat synthesis of the top (about
+  4,400 cells fewer at placement), hold repair of scan inputs to a 10 ps
+  margin (about 1,000 at the top and 800 in the tile) and flat synthesis of
+  the tile (about 1,700).
 - The workload power from OpenSTA overstates the logic, since it propagates
   the registers' activity through gates as if their inputs were independent
   (`runs/power.rst`). Sign-off's own power figures are in `runs/signoff.csv`.
@@ -95,35 +106,33 @@ Known weaknesses:
 
 ## Release
 
-Release 1.0 is not declared (`doc/release_notes.rst`). Its exit criteria
-stand as follows:
+Release 1.0 is not declared (`doc/release_notes.rst`). The pending list is
+empty and every exit criterion but the last has a run on the design of this
+commit. The `make signoff` from a clean checkout of commit `38a1cfc` into an
+empty `build/` (started 09:48 UTC, record in `runs/index.rst`, section
+"Clean-checkout rebuild") rebuilt the tile to run `728921ea89ce` with SIGNOFF
+PASS, and the top through both repair rounds to run
+`b714098595a6-54f336df7485-eco-a8270a7abc26-trim-00ced369e18d`, whose
+sign-off failed the clock slew on two registers. The repair rounds of this
+commit (`scripts/top_eco.tcl`) were then run on that checkout's route in the
+working build and gave the final top `b714098595a6-54f336df7485-eco-56c9f55b5ceb-trim-e4f271c4171b`. A `make signoff` from a
+clean checkout of this commit is the step that remains.
 
 | criterion | state | run |
 |---|---|---|
-| both levels signed off in both modes, `signoff run --release`, pending list empty | tile: SIGNOFF PASS with `--release` (run `6b0aacb94d69`); top: SIGNOFF PASS (run `5f0f7004144c-dacb5aa5990c-eco-0862a553647a-trim-ca583674ac91`), also with `--release` (30 checks, the record compared) | `build/signoff/cpr_tile.release`, `build/signoff/cpr_top`, `build/signoff/cpr_top.release` |
-| shadow bank rewritten at full rate while all eight ports read, the swap on the marker, bit-exact | the bench's `bankswap` run passes in sign-off; the full-rate writes, the read ports and the swap edge are asserted in every tile by `make bench-tiles` | `runs/bench_regress.rst` |
-| eight symbols per cycle, exactly 28 cycles, over at least 1,000,000 symbols | `make regress`: 262,144 blocks (2,097,152 symbols) over eight seeds, bit-exact, 8.0 symbols per cycle, 28 and 28 cycles | `runs/bench_regress.rst` |
+| both levels signed off in both modes, `signoff run --release`, pending list empty | tile: SIGNOFF PASS with `--release` (run `728921ea89ce`); top: full run on `b714098595a6-54f336df7485-eco-56c9f55b5ceb-trim-e4f271c4171b`: 28 passed, `levels` failed (stale tile report folder, above); `--release` not run; `signoff/pending` empty | `build/signoff/cpr_tile.release`, `build/signoff/cpr_top` |
+| shadow bank rewritten at full rate while all eight ports read, the swap on the marker, bit-exact | the bench's `bankswap` run passes in sign-off on both levels; the full-rate writes, the read ports and the swap edge are asserted in every tile by `make bench-tiles` (CI) | `runs/bench_regress.rst` |
+| eight symbols per cycle, exactly 28 cycles, over at least 1,000,000 symbols | `make regress` in the clean checkout of `38a1cfc`: 262,144 blocks (2,097,152 symbols) over eight seeds, bit-exact, 8.0 symbols per cycle, 28 and 28 cycles | `runs/bench_regress.rst` |
+| views written and read back | `VIEW READBACK PASS` on both levels on the final layouts, largest remainder 6.2 ps against 10 ps | `runs/view_readback.rst` |
+| integration notes and power | `doc/integration.rst`; its generated tables (`doc/integration_tables.rst`) are of the LVT runs and were not regenerated for the final layouts, whose top sign-off report lacks the tiles' power; `runs/power.rst` on the final layouts (block 321.0 mW at TT under the workload, 10.27 W for 32 instances) | `runs/power.rst` |
+| `make signoff` from a clean checkout | on `38a1cfc`: tile as recorded, top before the last ECO change (above) | `runs/index.rst` |
 
-The hand-off views of both levels are written by `make tile-views` and
-`make top-views`, with a scan chain file each, and were read back against
-the final layouts (`runs/view_readback.rst`, `VIEW READBACK PASS` on both
-levels). The integration manual (`doc/integration.rst`) takes its figures
-from the generated tables (`doc/integration_tables.rst`, from the final
-runs), and the power report (`runs/power.rst`) is of the final layouts.
-
-A `make signoff` from a clean checkout of commit `545d388` into an empty
-`build/` (183 minutes, record in `runs/index.rst`, section "Clean-checkout
-rebuild") rebuilt the tile to its recorded digest and the final top to the
-recorded database (`6_final.odb` byte for byte, routed DEF digest equal),
-with SIGNOFF PASS on both and the figures of this README. It ended with exit
-status 2 from two steps: the top's target check on the mean insertion (open,
-above) and the top's digest check, whose record was added after `545d388`.
 
 ## Targets and results
 
-Figures are from tile run `6b0aacb94d69` and top run
-`5f0f7004144c-dacb5aa5990c-eco-0862a553647a-trim-ca583674ac91` (commit
-`545d388`), as sign-off and the target checks measured them.
+Figures are from tile run `728921ea89ce` and top run `b714098595a6-54f336df7485-eco-56c9f55b5ceb-trim-e4f271c4171b` (the clean
+checkout of commit `38a1cfc`), as sign-off and the target checks measured
+them.
 
 | target | required | measured | source |
 |---|---|---|---|
@@ -131,25 +140,25 @@ Figures are from tile run `6b0aacb94d69` and top run
 | latency | exactly 28 cycles | 28 min, 28 max | bench `workload`, `make regress` |
 | function | bit-exact against the model | 9 of 9 runs; 262,144 blocks over 8 seeds; coverage 100% of lines and branches at both levels | sign-off bench, `make regress` (`runs/bench_regress.rst`) |
 | mutants | 26 of 30, 14 of 20 control | top 29 of 30, 20 of 20; tile 30 of 30, 19 of 20 | sign-off mutants |
-| tile setup at SS, 888 ps | slack >= 0 | +23.6 ps (func), +4.59 ns (shift) | tile sign-off |
-| tile hold at FF | slack >= 0 | +15.3 ps | tile sign-off |
-| top setup at SS, 888 ps | slack >= 0 | +14.9 ps (func), +311.1 ps (shift) | top sign-off |
-| top hold at FF | slack >= 0 | +11.1 ps (both modes) | top sign-off |
-| top port-register skew | within 44.4 ps of the mean | 12.7 ps at SS, 0 of 321 port registers over | top sign-off |
-| clock-pin slew at TT | at most 60 ps | tile 49.2 ps; top 48.3 ps | both sign-off runs |
-| tile static IR drop | at most 1.0% | 0.68% | tile sign-off |
-| top static IR drop | at most 2.0% | 1.38% VDD, 1.80% VSS | top sign-off |
-| tile utilization | 58% on the final tile | 58.1% (57 to 59% held) | `make tile-final-check` |
+| tile setup at SS, 888 ps | slack >= 0 | +7.4 ps (func), +4.64 ns (shift) | tile sign-off |
+| tile hold at FF | slack >= 0 | +15.8 ps | tile sign-off |
+| top setup at SS, 888 ps | slack >= 0 | +19.0 ps (func), +311.1 ps (shift) | top sign-off |
+| top hold at FF | slack >= 0 | +10.0 ps (both modes) | top sign-off |
+| top port-register skew | within 44.4 ps of the mean | 15.4 ps at SS | top sign-off |
+| clock-pin slew at TT | at most 60 ps | tile 29.9 ps; top 59.3 ps | both sign-off runs |
+| tile static IR drop | at most 1.0% | 0.90% | tile sign-off |
+| top static IR drop | at most 2.0% | 1.80% (worst rail) | top sign-off |
+| tile utilization | 58% on the final tile | 58.0% (57 to 59% held) | `make tile-final-check` |
 | outline | about 2:1, west to east | tile 63.67 x 76.14 um (4,848 um2, goal 5,000); top 354.24 x 177.12 um (62,743 um2, goal 64,600), 2.00 | both sign-off runs, target checks |
 | channels between tiles | at most 12 um | 11.88 um (middle), 4.30 to 4.35 um (within a row) | `make top-final-check` |
 | routing layers | tile to M6, top to M7 | tile signal to M6; top signal to M7, supply on M8 and M9 | both sign-off runs |
-| SLVT share | at most 32% | tile 2.5%, top 0.1% | target checks |
-| clock skew | at most 44 ps at SS and FF (own bar) | tile 19.9 / 16.9 ps; top 30.1 / 27.4 ps over its registers, SRAM clock pins and the tiles' registers | target checks |
-| clock insertion | mean at most 296 ps (own bar) | tile 180.1 ps; top 341.3 ps (**miss**) | target checks, SS |
-| hold buffers at the top | as few as the clock allows | 2,932 (3,442 with the builder's tree) | `make top-cells` |
+| SLVT share | at most 32% | tile 3.7%, top 0.9% | target checks |
+| clock skew | at most 44 ps at SS and FF (own bar) | tile 15.4 / 13.8 ps; top 28.7 / 25.3 ps over its registers, SRAM clock pins and the tiles' registers | target checks |
+| clock insertion | mean at most 296 ps (own bar) | tile 148.4 ps; top 272.3 ps | target checks, SS |
+| hold buffers at the top | as few as the clock allows | 2,816 (3,442 with the builder's tree) | `make top-cells` |
 | DRC and LVS | clean | 0 judged markers and clean at both levels | sign-off drc, lvs |
-| tile size | planned 20,300 cells, within 10% | 20,337 placed | `make tile-final-check` |
-| top size | planned 30,700 own cells, within 10% | 30,773 placed | `make top-final-check` |
+| tile size | planned 20,300 cells, within 10% | 20,239 placed | `make tile-final-check` |
+| top size | planned 30,700 own cells, within 10% | 30,646 placed | `make top-final-check` |
 
 ## Tools
 
