@@ -63,7 +63,8 @@ fourstate-fault:
 -include flow/scan.mk
 -include flow/flat.mk
 
-# Full sign-off from a clean checkout: every level to GDS, the command on each, then the project's own scripts.
+# Full sign-off from a clean checkout: every level to GDS, the command on each with the release bars (nothing may
+# stand open), then the project's own scripts.
 # Every step runs even when an earlier one fails, and the target fails at the end if any did.
 SIGNOFF_STEPS = tile-signoff tile-views tile-final-check tile-digest top-signoff top-final-check top-clock-regions \
 	top-digest digest-fault top-views integration-tables integration-faults regress fourstate scan-tile scan-top flat-timing
@@ -71,7 +72,7 @@ SIGNOFF_STEPS = tile-signoff tile-views tile-final-check tile-digest top-signoff
 .PHONY: signoff top-signoff
 
 top-signoff: top-final-links
-	signoff run signoff/cpr_top.toml -j $(TOP_CORES)
+	signoff run signoff/cpr_top.toml --release -j $(TOP_CORES)
 
 signoff:
 	@status=0; for step in $(SIGNOFF_STEPS); do \

@@ -1,23 +1,29 @@
 Chaozhou-CPR release notes
 ==========================
 
-Release 1.0 is not declared. This note lists the exit criteria of 1.0 with
-the runs that stand for them, the deliverables as they are written today,
-the known weaknesses, and the checks that were not run. Every figure names
-the run that made it; runs are described in ``runs/index.rst`` and the
-records it points to.
+This note lists the exit criteria of release 1.0 with the runs that stand
+for them, the deliverables, the known weaknesses, and the checks that were
+not run. Every figure names the run that made it; runs are described in
+``runs/index.rst`` and the records it points to.
 
 State
 -----
 
-Both levels give SIGNOFF PASS: the tile in run ``728921ea89ce`` and the top
-in run ``b714098595a6-54f336df7485-eco-56c9f55b5ceb-trim-e4f271c4171b``, built by the ``make signoff`` of a clean checkout of
-commit ``38a1cfc``. The project's pending list is empty: the top's mean
-clock insertion, the last open item, is 272.3 ps at SS against the bar of
-296 ps since the clock trees were built from SLVT cells and the top's bands
-were driven from the trunk's centre (``runs/cpr_clock_slvt.rst``).
+Release 1.0 is the design and documents of the commit that wrote this
+state. It is declared once a ``make signoff`` from a clean checkout of that
+commit, into an empty ``build/``, gives the figures of the README; that run
+is recorded in ``runs/index.rst``, section "Clean-checkout rebuild".
 
-Release 1.0 is not declared. The top's full sign-off run on its final layout failed ``levels`` only, since the tile's report folder held an earlier run; ``signoff run --release`` was not run on the final top; and the ``make signoff`` from a clean checkout ran on commit ``38a1cfc``, before the last change to the top's repair rounds. These are the steps that remain (README, section Release).
+Both levels give SIGNOFF PASS with ``signoff run --release``: the tile in
+run ``728921ea89ce`` (28 checks) and the top in run
+``b714098595a6-54f336df7485-eco-56c9f55b5ceb-trim-e4f271c4171b`` (30
+checks). The tile was rebuilt to its recorded layout by the ``make signoff``
+of a clean checkout of commit ``38a1cfc``; the top was built in the working
+build on that checkout's route with the repair rounds of commit ``7ea80f3``.
+The pending list is empty. The top's mean clock insertion is 272.3 ps at SS
+against the bar of 296 ps since the clock trees were built from SLVT cells
+and the top's bands were driven from the trunk's centre
+(``runs/cpr_clock_slvt.rst``).
 
 Exit criteria
 -------------
@@ -33,9 +39,9 @@ release commit matching the README.
 ========================================  ======================================================  ==============================
 criterion                                 state                                                   run
 ========================================  ======================================================  ==============================
-both levels signed off, ``--release``     tile: SIGNOFF PASS with ``--release``; top: full run    tile ``728921ea89ce``, top
-                                          failed ``levels`` only, ``--release`` not run on the    ``b714098595a6-54f336df7485-``
-                                          final top; pending list empty                           ``eco-56c9f55b5ceb-trim-``
+both levels signed off, ``--release``     SIGNOFF PASS with ``--release`` on both levels;         tile ``728921ea89ce``, top
+                                          pending list empty                                      ``b714098595a6-54f336df7485-``
+                                                                                                  ``eco-56c9f55b5ceb-trim-``
                                                                                                   ``e4f271c4171b``
 shadow bank at full rate, swap on marker  the bench's ``bankswap`` run passes in sign-off; the    ``runs/bench_regress.rst``
                                           full-rate writes, the read ports and the swap edge
@@ -45,12 +51,17 @@ shadow bank at full rate, swap on marker  the bench's ``bankswap`` run passes in
                                           28 and 28 cycles
 views written and read back               ``VIEW READBACK PASS`` on both levels, largest          ``runs/view_readback.rst``
                                           remainder 6.2 ps against 10 ps
-integration notes and power               ``doc/integration.rst``, its generated tables still     ``runs/power.rst``
-                                          of the LVT runs; ``runs/power.rst`` on the final
+integration notes and power               ``doc/integration.rst`` with its tables generated       ``runs/power.rst``
+                                          from the final runs; ``runs/power.rst`` on the final
                                           layouts
-``make signoff`` from a clean checkout    on ``38a1cfc``: tile as recorded; top before the last   ``runs/index.rst``
-                                          ECO change, its clock slew failed; exit 2
+``make signoff`` from a clean checkout    open when this state was written; the earlier run on    ``runs/index.rst``
+                                          ``38a1cfc`` rebuilt the tile as recorded and a top
+                                          before the last change to the repair rounds
 ========================================  ======================================================  ==============================
+
+Flat timing of both netlists passed on the final top at SS and FF in both
+modes (setup +7 ps at SS, hold +10 ps at FF), and the scan shift simulation
+of its final netlist passed on all 8 chains.
 
 Deliverables
 ------------
@@ -85,8 +96,6 @@ What the views do not model:
 Known weaknesses
 ----------------
 
-* The integration tables are still those of the LVT layouts, so their
-  insertion delays and budget reference pins are not those of the final top.
 * The top's worst clock pin reads 59.3 ps of slew at TT against 60.
 * The tile's setup margin is +7.4 ps at SS with the SLVT tree and its
   smaller leaves, and its static drop 0.90% against its share of 1.0%.

@@ -122,7 +122,7 @@ tile-final-links: $(TILE_RESULTS)/6_final.gds
 	@echo "$(TILE_FINAL) -> $(TILE_RESULTS)"
 
 tile-signoff: tile-final-links
-	signoff run signoff/cpr_tile.toml -j $(FLOW_CORES)
+	signoff run signoff/cpr_tile.toml --release -j $(FLOW_CORES)
 
 # hand-off views for the top, each Liberty corner in a session of its own
 TILE_VIEWS = $(TILE_WORK)/views

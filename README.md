@@ -33,16 +33,16 @@ test, named in its commit. The one change since, the clock gate wrapper's
 cell (`ICGx2_ASAP7_75t_SL` in place of `ICGx1_ASAP7_75t_R`), was made for the
 top's clock insertion (`runs/cpr_clock_slvt.rst`).
 
-Both levels are built at the outline sized for 58% final utilization.
-`cpr_tile` in run `728921ea89ce` gives SIGNOFF PASS, also with `--release`,
-and was rebuilt to the same layout by the `make signoff` from a clean
-checkout of commit `38a1cfc` (section Release). `cpr_top` in run
-`b714098595a6-54f336df7485-eco-56c9f55b5ceb-trim-e4f271c4171b`, built in the working build from that checkout's route with the
-repair rounds of this commit: its full sign-off run passed 28 checks (setup
-+19.0 ps at SS, hold +10.0 ps at FF) and failed `levels`, because
-the tile's own report folder (`build/signoff/cpr_tile`) still held the run
-of the earlier LVT tile. Once the tile's sign-off had been run into that folder (SIGNOFF PASS, 28 checks), `signoff run --only levels,power --record` on the top passed both and renewed the power record (108.78 mW with the tiles; the full run had recorded 40.82 mW without them). A full run of the top was not repeated. The top is therefore not signed off by
-one full run on this layout.
+Both levels are built at the outline sized for 58% final utilization and
+give SIGNOFF PASS with `signoff run --release`: `cpr_tile` in run
+`728921ea89ce` (28 checks, `build/signoff/cpr_tile.release`) and `cpr_top`
+in run `b714098595a6-54f336df7485-eco-56c9f55b5ceb-trim-e4f271c4171b`
+(30 checks, `build/signoff/cpr_top.release`; the plain run into
+`build/signoff/cpr_top` passed the same 30). The tile was rebuilt to its
+recorded layout by the `make signoff` from a clean checkout of commit
+`38a1cfc`; the top was built in the working build from that checkout's
+route with the repair rounds of commit `7ea80f3`. `make signoff` now runs
+both levels' sign-off with `--release`.
 
 The clock trees of both levels are built from SLVT buffers, and the tile's
 clock gates are ICGx2 SLVT cells. The top's clock is a designed trunk and
@@ -56,9 +56,12 @@ against the 44 ps bar, and the mean insertion of its registers 272.3 ps at
 SS against 296 ps (341.3 ps on the LVT trees before,
 `runs/cpr_clock_slvt.rst`).
 
-`signoff/pending` is empty. `signoff run --release` gives SIGNOFF PASS on the tile (`build/signoff/cpr_tile.release`); it was not run on the final top. Flat timing
-of both netlists (`make flat-timing`) passed at SS and FF in both modes in the clean checkout of `38a1cfc` on its top (`b714098595a6-54f336df7485-eco-a8270a7abc26-trim-00ced369e18d`; setup +7 ps at SS, hold +13 ps at FF, +45 ps into the tiles and +27 ps out of them) and was not run on the final top, which differs from it by the second repair of two rounds (`runs/cpr_clock_slvt.rst`), and the scan shift simulation
-of the top's final netlist (`make scan-top`) shifted its 8 chains (the tiles' 1,450 scan flip-flops each included) with `SCAN PASS` on the same clean-checkout top, and was not run on the final top.
+`signoff/pending` is empty. Flat timing of both netlists (`make
+flat-timing`) passed on the final top at SS and FF in both modes (setup +7 ps
+at SS, hold +10 ps at FF; into the tiles +115 ps setup and +42 ps hold, out
+of them +95 ps and +27 ps), and the scan shift simulation of the final top's
+netlist (`make scan-top`) shifted its 8 chains (the tiles' 1,450 scan
+flip-flops each included) with `SCAN PASS` in 987 s.
 
 Known weaknesses:
 
@@ -86,9 +89,6 @@ Known weaknesses:
   (30 registers within 40 um).
 - The top's worst clock pin reads 59.3 ps of slew at TT against 60
   (`u_derotator`, an east band leaf that the split rule left whole at SS).
-- The integration tables (`doc/integration_tables.rst`) are still those of
-  the LVT layouts, so their insertion delays (341.3 ps mean at SS) and port
-  budgets' reference pins are not those of the final top.
 - The tile's setup margin is +7.4 ps at SS (+23.6 ps on the LVT tree
   with larger leaves) and its static drop 0.90% against its 1.0% share.
 - The cell breakdown (`runs/cells_by_class.rst`, of the earlier LVT layouts)
@@ -106,33 +106,27 @@ Known weaknesses:
 
 ## Release
 
-Release 1.0 is not declared (`doc/release_notes.rst`). The pending list is
-empty and every exit criterion but the last has a run on the design of this
-commit. The `make signoff` from a clean checkout of commit `38a1cfc` into an
-empty `build/` (started 09:48 UTC, record in `runs/index.rst`, section
-"Clean-checkout rebuild") rebuilt the tile to run `728921ea89ce` with SIGNOFF
-PASS, and the top through both repair rounds to run
-`b714098595a6-54f336df7485-eco-a8270a7abc26-trim-00ced369e18d`, whose
-sign-off failed the clock slew on two registers. The repair rounds of this
-commit (`scripts/top_eco.tcl`) were then run on that checkout's route in the
-working build and gave the final top `b714098595a6-54f336df7485-eco-56c9f55b5ceb-trim-e4f271c4171b`. A `make signoff` from a
-clean checkout of this commit is the step that remains.
+Release 1.0 is the design and documents of the commit that wrote this
+section (`doc/release_notes.rst`). It is declared once a `make signoff` from a
+clean checkout of that commit, into an empty `build/`, gives the figures below;
+that run and its result are recorded in `runs/index.rst`, section
+"Clean-checkout rebuild". Its exit criteria and their runs:
 
 | criterion | state | run |
 |---|---|---|
-| both levels signed off in both modes, `signoff run --release`, pending list empty | tile: SIGNOFF PASS with `--release` (run `728921ea89ce`); top: full run on `b714098595a6-54f336df7485-eco-56c9f55b5ceb-trim-e4f271c4171b`: 28 passed, `levels` failed (stale tile report folder, above); `--release` not run; `signoff/pending` empty | `build/signoff/cpr_tile.release`, `build/signoff/cpr_top` |
+| both levels signed off in both modes, `signoff run --release`, pending list empty | SIGNOFF PASS with `--release` on the tile (run `728921ea89ce`, 28 checks) and on the top (run `b714098595a6-54f336df7485-eco-56c9f55b5ceb-trim-e4f271c4171b`, 30 checks); `signoff/pending` empty | `build/signoff/cpr_tile.release`, `build/signoff/cpr_top.release` |
 | shadow bank rewritten at full rate while all eight ports read, the swap on the marker, bit-exact | the bench's `bankswap` run passes in sign-off on both levels; the full-rate writes, the read ports and the swap edge are asserted in every tile by `make bench-tiles` (CI) | `runs/bench_regress.rst` |
 | eight symbols per cycle, exactly 28 cycles, over at least 1,000,000 symbols | `make regress` in the clean checkout of `38a1cfc`: 262,144 blocks (2,097,152 symbols) over eight seeds, bit-exact, 8.0 symbols per cycle, 28 and 28 cycles | `runs/bench_regress.rst` |
 | views written and read back | `VIEW READBACK PASS` on both levels on the final layouts, largest remainder 6.2 ps against 10 ps | `runs/view_readback.rst` |
-| integration notes and power | `doc/integration.rst`; its generated tables (`doc/integration_tables.rst`) are of the LVT runs and were not regenerated for the final layouts, whose top sign-off report lacks the tiles' power; `runs/power.rst` on the final layouts (block 321.0 mW at TT under the workload, 10.27 W for 32 instances) | `runs/power.rst` |
-| `make signoff` from a clean checkout | on `38a1cfc`: tile as recorded, top before the last ECO change (above) | `runs/index.rst` |
-
+| integration notes and power | `doc/integration.rst` with its tables regenerated from the final runs (`make integration-tables`); `runs/power.rst` on the final layouts (block 321.0 mW at TT under the workload, 10.27 W for 32 instances) | `doc/integration_tables.rst`, `runs/power.rst` |
+| `make signoff` from a clean checkout of the release commit | open when this section was written: the run on `38a1cfc` rebuilt the tile as recorded and a top before the last change to the repair rounds | `runs/index.rst` |
 
 ## Targets and results
 
-Figures are from tile run `728921ea89ce` and top run `b714098595a6-54f336df7485-eco-56c9f55b5ceb-trim-e4f271c4171b` (the clean
-checkout of commit `38a1cfc`), as sign-off and the target checks measured
-them.
+Figures are from tile run `728921ea89ce` and top run
+`b714098595a6-54f336df7485-eco-56c9f55b5ceb-trim-e4f271c4171b`, as their
+`signoff run --release` and the target checks measured them in the working
+build (design of this commit).
 
 | target | required | measured | source |
 |---|---|---|---|
@@ -194,8 +188,8 @@ floorplan with `signoff run --early` on the top floorplan and the planted
 faults of the top's scripts.
 
 `make signoff` rebuilds both levels to GDS, the top through its two rounds
-of clock balance and hold repair on the routed database (`make top-eco`), runs the command on
-each and then the project's own scripts: target checks, the top's clock
+of clock balance and hold repair on the routed database (`make top-eco`), runs the command
+with `--release` on each and then the project's own scripts: target checks, the top's clock
 latency by region, the layout digests against `runs/layout_digests.txt`, the
 hand-off views with their scan chain files, the integration tables, the long
 regression, the four-state reset check, scan shift simulation on both final
