@@ -300,6 +300,38 @@ on scan links (not counted again on the final top), which the flow repairs to 20
 The measured cuts above were not applied, and the planned sizes in the
 specification are the counts of these runs.
 
+The final layouts
+-----------------
+
+``make tile-cells`` and ``make top-cells`` on the layouts of the release,
+with the SLVT clock trees: tile ``728921ea89ce`` and top
+``b714098595a6-54f336df7485-eco-56c9f55b5ceb-trim-e4f271c4171b`` (its
+placement ``b714098595a6``, route ``b714098595a6-54f336df7485`` and both
+repair rounds). The tables above and the cuts were measured on the earlier
+LVT layouts and were not run again.
+
+======================================  ==========  ==========
+class                                   tile        top
+======================================  ==========  ==========
+synthesized cells kept                  17,075      24,127
+tie copies                              8           1,845
+port and placement buffers              1,682       1,504
+setup repair buffers and clones         198         8
+design-rule repair buffers              0           48
+clock cells                             175         298
+hold buffers                            1,101       2,816
+total                                   20,239      30,646
+======================================  ==========  ==========
+
+The tile's clock cells are 151 tree buffers and 24 load cells, against 268
+on its first LVT tree; setup repair adds 39 cells after placement, 89 at
+the tree and 70 at global route. The top's clock cells are 159 tree buffers, 71 load
+cells, 36 trunk and tap buffers, 3 SRAM clock buffers, 20 balance buffers
+and 9 leaf split buffers of the routed top. Its hold buffers are 2,522 from
+the tree's repair, 256 from global route and 38 from the repair rounds, 116
+fewer than the final LVT top; 1,418 of them delay a scan input alone and 271
+a data input alone. In the tile 992 of 1,101 delay a scan input alone.
+
 Not checked
 -----------
 

@@ -91,8 +91,9 @@ Known weaknesses:
   (`u_derotator`, an east band leaf that the split rule left whole at SS).
 - The tile's setup margin is +7.4 ps at SS (+23.6 ps on the LVT tree
   with larger leaves) and its static drop 0.90% against its 1.0% share.
-- The cell breakdown (`runs/cells_by_class.rst`, of the earlier LVT layouts)
-  measured three cuts that were not applied: flat synthesis of the top (about
+- The cell breakdown (`runs/cells_by_class.rst`, which counts the final
+  layouts too) measured, on the earlier LVT layouts, three cuts that were
+  not applied: flat synthesis of the top (about
   4,400 cells fewer at placement), hold repair of scan inputs to a 10 ps
   margin (about 1,000 at the top and 800 in the tile) and flat synthesis of
   the tile (about 1,700).
