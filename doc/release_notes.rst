@@ -100,8 +100,11 @@ Known weaknesses
 * The tile's setup margin is +7.4 ps at SS with the SLVT tree and its
   smaller leaves, and its static drop 0.90% against its share of 1.0%.
 * A routed leaf of 40 registers in the tile read 65 ps of clock slew at TT
-  where global route had read 23 ps; the cause was not found, and the
-  tile's leaves were made smaller (``runs/cpr_clock_slvt.rst``).
+  where global route had read 23 ps, and the tile's leaves were made
+  smaller. The leaves are routed on M2 and M3, against the M5 resistance of
+  the flow's clock wire estimate, and that leaf's far register lay 2,067 ohm
+  from its driver; why global route read so little was not traced
+  (``runs/cpr_clock_slvt.rst``).
 * Two mutants change nothing at the ports of either level and stay listed:
   the south delay SRAM's write enable stuck at 1 and the lost history reset
   of one window in the tile (``runs/bench_regress.rst``).

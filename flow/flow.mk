@@ -257,3 +257,18 @@ tile-cells: $(TILE_RESULTS)/6_final.odb
 tile-cells-faults: $(TILE_RESULTS)/6_final.odb
 	$(PYTHON) scripts/report_cells_faults.py --level cpr_tile --results $(TILE_RESULTS) --logs $(TILE_LOGS) \
 		--work $(TILE_WORK)/faults/$(TILE_KEY)-cells --openroad $(OPENROAD) --threads 3
+
+# routed length by layer and driver-to-sink resistance of the tile's clock leaves; each report fails on a pattern
+# that matches no net
+.PHONY: tile-clock-leaves
+TILE_LEAVES = $(TILE_WORK)/checks/$(TILE_KEY)
+
+tile-clock-leaves: $(TILE_RESULTS)/6_final.odb
+	@mkdir -p $(TILE_LEAVES)
+	LEAF_ODB=$(TILE_RESULTS)/6_final.odb LEAF_PATTERN='clknet_leaf_*_clk_regs' $(OPENROAD) -no_splash -threads 1 \
+		-exit scripts/report_leaf_wires.tcl > $(TILE_LEAVES)/leaf_wires.txt 2>&1 \
+		|| { grep FAIL $(TILE_LEAVES)/leaf_wires.txt; exit 1; }
+	grep '^LEAF' $(TILE_LEAVES)/leaf_wires.txt
+	$(PYTHON) scripts/spef_leaf_resistance.py --spef $(TILE_RESULTS)/6_final.spef --nets 'clknet_leaf_\d+_clk_regs' \
+		> $(TILE_LEAVES)/leaf_resistance.txt
+	cat $(TILE_LEAVES)/leaf_resistance.txt

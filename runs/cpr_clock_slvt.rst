@@ -96,8 +96,26 @@ The leaf ``clknet_leaf_25_clk_regs`` drives 40 registers over 15 by 12 um
 from a BUFx24 at 14.9 ps of output slew, and its far registers, the search
 data's pin registers along the south edge, read 21 ps of wire delay and 65 ps
 of slew after routing, against 23 ps at global route. The leaf of the same
-registers on the signed-off tile read 28 to 32 ps. The cause in the routed
-wire was not found; leaves of 30 registers within 40 um were taken instead.
+registers on the signed-off tile read 28 to 32 ps. Leaves of 30 registers
+within 40 um were taken instead.
+
+``make tile-clock-leaves`` (``scripts/report_leaf_wires.tcl`` on the routed
+database, ``scripts/spef_leaf_resistance.py`` on the final SPEF) later read
+the routed leaves of both runs. Every leaf is routed on M2 and M3: 1,220 of
+the 1,247 um of leaf wire in ``ad25302825ba`` (its routed database in the
+build of a checkout of ``d12fd1d``) and 1,255 of 1,288 um in ``728921ea89ce``,
+the rest on M4; the global route's guides of ``clknet_leaf_25_clk_regs`` lie
+on M1 to M3 as well. That leaf is 26.7 um of M2 and 30.9 um of M3 with 122
+vias, and its farthest register, ``srch_data_q[23]``, lies 2,067 ohm from
+the driver along the extracted wire, against at most 1,477 ohm for the
+farthest register of any other leaf of that run and 1,345 ohm in
+``728921ea89ce``. The slew comes from that long resistive M2 and M3 chain
+out to the search data's pin registers. The flow's clock wire estimate
+(``flow/common/wire_rc.tcl``, M5 resistance for every clock net) does not
+hold for these leaves, and its comment, which says that the tree is routed
+from M4 up and mostly on M5, is not true of the tile's leaves; the top's
+clock wires were not read this way. Why global route read 23 ps on the same
+leaf was not traced.
 Run ``728921ea89ce`` then gave SIGNOFF PASS on every check but ``record``,
 whose power figure (8.50 mW against 8.07 mW recorded) was renewed with
 ``--record``:

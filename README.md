@@ -84,9 +84,12 @@ Known weaknesses:
 - The builder's leaves of up to 60 registers within 80 um are too long in
   the top's east band, where they are split on the routed top rather than
   made smaller in the tree. In the tile, a routed leaf of 40 registers read
-  65 ps of clock slew at TT where global route had read 23 ps; the cause in
-  the routed wire was not found, and the tile's leaves were made smaller
-  (30 registers within 40 um).
+  65 ps of clock slew at TT where global route had read 23 ps, and the
+  tile's leaves were made smaller (30 registers within 40 um). The tile's
+  leaves are routed on M2 and M3, and that leaf's far register lay 2,067 ohm
+  from its driver (`make tile-clock-leaves`, `runs/cpr_clock_slvt.rst`);
+  the flow's clock wire estimate takes M5 for every clock net, and why
+  global route read so little was not traced.
 - The top's worst clock pin reads 59.3 ps of slew at TT against 60
   (`u_derotator`, an east band leaf that the split rule left whole at SS).
 - The tile's setup margin is +7.4 ps at SS (+23.6 ps on the LVT tree
@@ -197,4 +200,5 @@ regression, the four-state reset check, scan shift simulation on both final
 netlists and flat timing. `make power` and `make views-readback` report the
 power and read the views back (`runs/power.rst`, `runs/view_readback.rst`).
 `make tile-cells` and `make top-cells` count each level's cells by class and
-stage. `make cases` regenerates `tests/cases` from `model/gen_cases.py`.
+stage, and `make tile-clock-leaves` reads the tile's routed clock leaves
+(length by layer, resistance to the farthest register). `make cases` regenerates `tests/cases` from `model/gen_cases.py`.
