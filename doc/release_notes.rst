@@ -50,7 +50,9 @@ shadow bank at full rate, swap on marker  the bench's ``bankswap`` run passes in
                                           over eight seeds, bit-exact, 8.0 symbols per cycle,
                                           28 and 28 cycles
 views written and read back               ``VIEW READBACK PASS`` on both levels, largest          ``runs/view_readback.rst``
-                                          remainder 6.2 ps against 10 ps
+                                          remainder 6.2 ps against 10 ps; the top's views
+                                          without the clock port's driving cell since
+                                          commit ``8123937``
 integration notes and power               ``doc/integration.rst`` with its tables generated       ``runs/power.rst``
                                           from the final runs; ``runs/power.rst`` on the final
                                           layouts
@@ -95,6 +97,13 @@ What the views do not model:
 
 Known weaknesses
 ----------------
+
+* The top's views written before commit ``8123937`` counted the clock
+  port's driving cell into every arc (15.5 ps on the longest ``clk`` tree
+  path at SS), and the read-back of that time did not see it. Views and
+  read-back are corrected, and the old views are a planted fault.
+* The top's Liberty view gives a shortest clock tree path on ``clk`` above
+  its longest (241.0 and 166.6 ps at SS); the cause was not traced.
 
 * The top's worst clock pin reads 59.3 ps of slew at TT against 60.
 * The tile's setup margin is +7.4 ps at SS with the SLVT tree and its

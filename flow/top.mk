@@ -509,8 +509,26 @@ views-readback:
 	exit $$status
 
 # a copy of each level's views with one clock-to-output arc 20% slower at SS must fail on that port group, and the
-# copy without that Liberty view must fail as missing
+# copy without that Liberty view must fail as missing; the top's views written with the SDC's driving cells, the
+# clock port's among them, must fail as well
+READBACK_DRIVER_FAULT = $(READBACK_WORK)/fault_cpr_top_drivers
+
 views-readback-faults:
+	@rm -rf $(READBACK_DRIVER_FAULT); mkdir -p $(READBACK_DRIVER_FAULT)/views
+	@for corner in slow fast; do \
+		FLOW_HOME=$(FLOW_HOME) VIEW_VARS=$(TOP_ROUTE_OBJECTS)/vars.tcl VIEW_ODB=$(TOP_FINAL_RESULTS)/6_final.odb \
+		VIEW_SPEF=$(TOP_FINAL_RESULTS)/6_final.spef VIEW_SDC=constraints/cpr_top_func.sdc VIEW_CORNER=$$corner \
+		VIEW_CELL=cpr_top VIEW_DIR=$(READBACK_DRIVER_FAULT)/views \
+		$(OPENROAD) -no_splash -exit scripts/tile_views.tcl > $(READBACK_DRIVER_FAULT)/views_$$corner.log 2>&1 \
+		|| { tail -5 $(READBACK_DRIVER_FAULT)/views_$$corner.log; exit 1; }; \
+	done
+	cp $(TOP_VIEWS)/cpr_top.v $(TOP_VIEWS)/views.done $(READBACK_DRIVER_FAULT)/views/
+	@FLOW_HOME=$(FLOW_HOME) $(PYTHON) scripts/view_readback.py --views $(READBACK_DRIVER_FAULT)/views \
+		--work $(READBACK_DRIVER_FAULT)/work $(readback_top) > $(READBACK_DRIVER_FAULT)/readback.log 2>&1; \
+		status=$$?; grep -E 'DISAGREE|VIEW READBACK' $(READBACK_DRIVER_FAULT)/readback.log; \
+		if [ $$status -eq 1 ] && grep -q 'VIEW_GROUP cpr_top .*DISAGREE' $(READBACK_DRIVER_FAULT)/readback.log; then \
+			echo "VIEW FAULT driving cells in the top's views: caught"; \
+		else echo "VIEW FAULT driving cells in the top's views: not caught (status $$status)"; exit 1; fi
 	FLOW_HOME=$(FLOW_HOME) $(PYTHON) scripts/view_readback_fault.py --level cpr_top --views $(TOP_VIEWS) \
 		--work $(READBACK_WORK)/fault_cpr_top --pin 'out_hard[47]' --group out -- $(readback_top) --corners slow
 	FLOW_HOME=$(FLOW_HOME) $(PYTHON) scripts/view_readback_fault.py --level cpr_tile --views $(TILE_VIEWS) \

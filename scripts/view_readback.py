@@ -183,22 +183,30 @@ def main():
             fail("cpr_top needs --odb, --spef and --macro-views")
         need([arguments.odb, arguments.spef] + [f"{arguments.macro_views}/cpr_tile_{corner}.lib" for corner in corners])
         same_run(arguments.views, arguments.odb)
-        # the signed-off top first, since the harness takes its reference latencies from it
-        run_all(arguments.jobs, {f"layout {corner}": (arguments.openroad, arguments.script, 1, dict(
-            base, READBACK_ROLE="layout", READBACK_CORNER=corner, READBACK_ODB=arguments.odb,
-            READBACK_SPEF=arguments.spef, READBACK_MACRO_LIBS=f"{arguments.macro_views}/cpr_tile_{corner}.lib"),
-            log("layout", corner)) for corner in corners})
+        # The signed-off top first, since the harness takes its reference latencies from it. The views count from
+        # the clock pins, so both sides leave the clock ports undriven (view_readback.tcl); the data inputs are
+        # driven by the SDC's cell in one pair of sessions and undriven in the other.
+        layouts = {}
+        for corner in corners:
+            layout = dict(base, READBACK_ROLE="layout", READBACK_CORNER=corner, READBACK_ODB=arguments.odb,
+                          READBACK_SPEF=arguments.spef,
+                          READBACK_MACRO_LIBS=f"{arguments.macro_views}/cpr_tile_{corner}.lib")
+            layouts[f"layout {corner}"] = (arguments.openroad, arguments.script, 1, layout, log("layout", corner))
+            layouts[f"layout_ideal_inputs {corner}"] = (arguments.openroad, arguments.script, 1,
+                                                        dict(layout, READBACK_IDEAL_INPUTS="1"),
+                                                        log("layout_ideal_inputs", corner))
+        run_all(arguments.jobs, layouts)
         sessions = {}
         for corner in corners:
-            late, nominal = read_latency(log("layout", corner), corner)
-            view = dict(base, **harness, READBACK_CORNER=corner, READBACK_LIB=f"{arguments.views}/{level}_{corner}.lib",
-                        READBACK_LATENCY=late, READBACK_LATENCY_NOMINAL=nominal)
-            sessions[f"harness {corner}"] = (arguments.openroad, arguments.script, 1, view, log("harness", corner))
-            sessions[f"harness_ideal_inputs {corner}"] = (arguments.openroad, arguments.script, 1,
-                                                          dict(view, READBACK_IDEAL_INPUTS="1"),
-                                                          log("harness_ideal_inputs", corner))
+            for name, ideal in (("harness", {}), ("harness_ideal_inputs", {"READBACK_IDEAL_INPUTS": "1"})):
+                reference = "layout_ideal_inputs" if ideal else "layout"
+                late, nominal = read_latency(log(reference, corner), corner)
+                view = dict(base, **harness, **ideal, READBACK_CORNER=corner,
+                            READBACK_LIB=f"{arguments.views}/{level}_{corner}.lib",
+                            READBACK_LATENCY=late, READBACK_LATENCY_NOMINAL=nominal)
+                sessions[f"{name} {corner}"] = (arguments.openroad, arguments.script, 1, view, log(name, corner))
         run_all(arguments.jobs, sessions)
-        reference_logs = [("layout", "layout")]
+        reference_logs = [("layout", "layout"), ("layout_ideal_inputs", "layout_ideal_inputs")]
         view_logs = [("harness", "harness"), ("harness_ideal_inputs", "harness_ideal_inputs")]
         # Both resets are bounded by a set_max_delay that ignores clock latency, while the view folds the latency of
         # the capturing register into its check, so no bound on the view's error applies to them.

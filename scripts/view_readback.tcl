@@ -167,6 +167,56 @@ proc nominal {} {
     unset_timing_derate
 }
 
+# The top's views are written with no driving cell on any input, the clock ports' included, so that their arcs
+# count from the clock pin. The top's sessions therefore take the SDC's driving cell off the clock ports, and with
+# READBACK_IDEAL_INPUTS off every input, and give those ports an ideal transition. A call that the SDC makes
+# before its clocks exist stops the check.
+proc drive_without_clock_ports {} {
+    rename set_driving_cell readback_set_driving_cell
+    proc set_driving_cell {args} {
+        set clock_ports {}
+        foreach clock [all_clocks] {
+            foreach source [get_property $clock sources] {
+                lappend clock_ports [get_full_name $source]
+            }
+        }
+        if {![llength $clock_ports]} {
+            fail "set_driving_cell before any clock"
+        }
+        set objects [lindex $args end]
+        set kept {}
+        foreach port $objects {
+            if {[get_full_name $port] ni $clock_ports} {
+                lappend kept $port
+            }
+        }
+        incr ::readback_clock_drivers_skipped [expr {[llength $objects] - [llength $kept]}]
+        if {[info exists ::env(READBACK_IDEAL_INPUTS)]} {
+            incr ::readback_data_drivers_skipped [llength $kept]
+        } elseif {[llength $kept]} {
+            readback_set_driving_cell {*}[lrange $args 0 end-1] $kept
+        }
+    }
+    set ::readback_clock_drivers_skipped 0
+    set ::readback_data_drivers_skipped 0
+}
+
+proc report_skipped_drivers {} {
+    if {$::readback_clock_drivers_skipped == 0} {
+        fail "the SDC drives no clock port"
+    }
+    foreach clock [all_clocks] {
+        foreach source [get_property $clock sources] {
+            set_input_transition 0 [get_ports [get_full_name $source]]
+        }
+    }
+    if {[info exists ::env(READBACK_IDEAL_INPUTS)]} {
+        set_input_transition 0 [all_inputs]
+    }
+    puts "READBACK_DRIVERS $::env(READBACK_LEVEL) $::role_label $::env(READBACK_CORNER) clock_ports_undriven\
+        $::readback_clock_drivers_skipped data_inputs_undriven $::readback_data_drivers_skipped"
+}
+
 need {READBACK_ROLE READBACK_CORNER READBACK_LEVEL READBACK_SDC FLOW_HOME}
 set role $::env(READBACK_ROLE)
 set corner $::env(READBACK_CORNER)
@@ -301,9 +351,8 @@ switch $role {
         # the layout lies between the harness with the driving cell and without it.
         if {[info exists ::env(READBACK_IDEAL_INPUTS)]} {
             set role_label harness_ideal_inputs
-            rename set_driving_cell {}
-            proc set_driving_cell {args} {}
         }
+        drive_without_clock_ports
 
         # Without registers in the harness, the budgets count from the clock edge. The level's own constraints count
         # them from the register nearest the mean clock arrival, whose late arrival OpenSTA takes for both ends of a
@@ -312,6 +361,7 @@ switch $role {
         # clock-tree-path delays off its arcs, so the view's clock pin gets exactly those delays as its latency, and
         # its arcs count from the pin as they do under a propagated clock at the level above.
         source_constraints
+        report_skipped_drivers
         set inputs [port_groups [all_inputs]]
         set outputs [port_groups [all_outputs]]
         foreach {derate variable} {as_is READBACK_LATENCY nominal READBACK_LATENCY_NOMINAL} {
@@ -347,7 +397,12 @@ switch $role {
             fail "read_db: $message"
         }
         set ::clock_tree_built 1
+        if {[info exists ::env(READBACK_IDEAL_INPUTS)]} {
+            set role_label layout_ideal_inputs
+        }
+        drive_without_clock_ports
         source_constraints
+        report_skipped_drivers
         set_propagated_clock [all_clocks]
         if {[catch {read_spef $::env(READBACK_SPEF)} message] || !$message} {
             fail "read_spef: $message"

@@ -65,6 +65,17 @@ flip-flops each included) with `SCAN PASS` in 987 s.
 
 Known weaknesses:
 
+- The top's views written before commit `8123937` carried the clock port's
+  driving cell in every arc, since `set_input_transition` after
+  `set_driving_cell` leaves the cell in place in OpenSTA, and the read-back
+  of that time compared them against a layout with the same driver and
+  passed. Both are corrected and the old way of writing the views is now a
+  planted fault of the read-back (`runs/view_readback.rst`).
+- The top's Liberty view gives a shortest clock tree path on `clk` (241.0 ps
+  at SS) above its longest (166.6 ps), as `write_timing_model` wrote them;
+  the cause was not traced (`doc/integration_tables.rst`, section Insertion
+  delay).
+
 - Mutants that change nothing at the ports of either level stay listed: the
   south delay SRAM's write enable stuck at 1 (an entry written on an idle slot
   is never read) and the lost history reset of one window sum in the tile
@@ -121,7 +132,7 @@ that run and its result are recorded in `runs/index.rst`, section
 | both levels signed off in both modes, `signoff run --release`, pending list empty | SIGNOFF PASS with `--release` on the tile (run `728921ea89ce`, 28 checks) and on the top (run `b714098595a6-54f336df7485-eco-56c9f55b5ceb-trim-e4f271c4171b`, 30 checks); `signoff/pending` empty | `build/signoff/cpr_tile.release`, `build/signoff/cpr_top.release` |
 | shadow bank rewritten at full rate while all eight ports read, the swap on the marker, bit-exact | the bench's `bankswap` run passes in sign-off on both levels; the full-rate writes, the read ports and the swap edge are asserted in every tile by `make bench-tiles` (CI) | `runs/bench_regress.rst` |
 | eight symbols per cycle, exactly 28 cycles, over at least 1,000,000 symbols | `make regress` in the clean checkout of `38a1cfc`: 262,144 blocks (2,097,152 symbols) over eight seeds, bit-exact, 8.0 symbols per cycle, 28 and 28 cycles | `runs/bench_regress.rst` |
-| views written and read back | `VIEW READBACK PASS` on both levels on the final layouts, largest remainder 6.2 ps against 10 ps | `runs/view_readback.rst` |
+| views written and read back | `VIEW READBACK PASS` on both levels on the final layouts, largest remainder 6.2 ps against 10 ps, with the top's views written without the clock port's driving cell (commit `8123937`; the views before it counted that cell into every arc, 15.5 ps on `clk` at SS) and the read-back's clock ports undriven on both sides | `runs/view_readback.rst` |
 | integration notes and power | `doc/integration.rst` with its tables regenerated from the final runs (`make integration-tables`); `runs/power.rst` on the final layouts (block 321.0 mW at TT under the workload, 10.27 W for 32 instances) | `doc/integration_tables.rst`, `runs/power.rst` |
 | `make signoff` from a clean checkout of the release commit | open when this section was written: the run on `38a1cfc` rebuilt the tile as recorded and a top before the last change to the repair rounds | `runs/index.rst` |
 
