@@ -9,18 +9,21 @@ not run. Every figure names the run that made it; runs are described in
 State
 -----
 
-Release 1.0 is the design and documents of the commit that wrote this
-state. It is declared once a ``make signoff`` from a clean checkout of that
-commit, into an empty ``build/``, gives the figures of the README; that run
-is recorded in ``runs/index.rst``, section "Clean-checkout rebuild".
+Release 1.0 is declared at commit ``8123937``. A ``make signoff`` from a
+clean checkout of that commit, into an empty ``build/`` with an empty
+``HOME``, ended with exit status 0 after 171 minutes: both layouts rebuilt to
+their recorded digests with SIGNOFF PASS under ``--release`` and the same
+figures, and the regenerated integration tables equal those committed
+(``runs/index.rst``, section "Clean-checkout rebuild"). Later commits add
+records and the read-back's correction for the clock ports, which is not a
+step of ``make signoff``, and change no input of the layouts or of a
+``make signoff`` step.
 
 Both levels give SIGNOFF PASS with ``signoff run --release``: the tile in
 run ``728921ea89ce`` (28 checks) and the top in run
 ``b714098595a6-54f336df7485-eco-56c9f55b5ceb-trim-e4f271c4171b`` (30
-checks). The tile was rebuilt to its recorded layout by the ``make signoff``
-of a clean checkout of commit ``38a1cfc``; the top was built in the working
-build on that checkout's route with the repair rounds of commit ``7ea80f3``.
-The pending list is empty. The top's mean clock insertion is 272.3 ps at SS
+checks), in the working build and in the clean checkout of ``8123937``. The
+pending list is empty. The top's mean clock insertion is 272.3 ps at SS
 against the bar of 296 ps since the clock trees were built from SLVT cells
 and the top's bands were driven from the trunk's centre
 (``runs/cpr_clock_slvt.rst``).
@@ -56,9 +59,8 @@ views written and read back               ``VIEW READBACK PASS`` on both levels,
 integration notes and power               ``doc/integration.rst`` with its tables generated       ``runs/power.rst``
                                           from the final runs; ``runs/power.rst`` on the final
                                           layouts
-``make signoff`` from a clean checkout    open when this state was written; the earlier run on    ``runs/index.rst``
-                                          ``38a1cfc`` rebuilt the tile as recorded and a top
-                                          before the last change to the repair rounds
+``make signoff`` from a clean checkout    commit ``8123937``: exit status 0 in 171 minutes,       ``runs/index.rst``
+                                          both layouts at their recorded digests
 ========================================  ======================================================  ==============================
 
 Flat timing of both netlists passed on the final top at SS and FF in both

@@ -131,6 +131,12 @@ ran the long form again with the same seeds and lengths::
 
     REGRESS PASS: 262144 blocks (2097152 symbols) over seeds 1 2 3 4 5 6 7 8 in 53 s
 
+The clean-checkout ``make signoff`` of the release commit ``8123937`` ran it
+once more, with the same seeds, lengths and figures, each seed with 8 loads
+(7 under traffic) and 8 swaps landed::
+
+    REGRESS PASS: 262144 blocks (2097152 symbols) over seeds 1 2 3 4 5 6 7 8 in 33 s
+
 The nine directed runs with every tile watched (``make bench-tiles``) took
 17 s and passed.
 

@@ -112,6 +112,40 @@ cell counts are those of ``make top-cells``.
 Clean-checkout rebuild
 ----------------------
 
+``make signoff`` ran from a clean checkout of commit ``8123937``, the
+release commit, into an empty ``build/``, started at 15:27 UTC with an empty
+``HOME``, and ended with exit status 0 after 171 minutes. Every step passed:
+
+* ``tile-signoff``: the tile rebuilt to run ``728921ea89ce`` and
+  ``signoff run --release`` gave SIGNOFF PASS with 28 checks (setup +7.4 ps
+  at SS, hold +15.8 ps at FF, 8.50 mW); ``tile-final-check`` held every
+  target (58.0%, mean insertion 148.4 ps at SS, skew 15.4 / 13.8 ps), and
+  ``tile-digest`` found the recorded digest ``ff369574e7120683``.
+* ``top-signoff``: the top rebuilt through placement, route and both repair
+  rounds to run
+  ``b714098595a6-54f336df7485-eco-56c9f55b5ceb-trim-e4f271c4171b``, whose
+  ``signoff run --release`` gave SIGNOFF PASS with 30 checks (setup +19.0 ps
+  at SS, hold +10.0 ps at FF, 108.78 mW); ``top-final-check`` held every
+  target (mean insertion 272.3 ps at SS and 196.0 ps at FF, skew 28.7 /
+  25.3 ps, 30,646 cells), and ``top-digest`` found the recorded digest
+  ``2bd0f92df17a88d5``.
+* ``top-views``, ``tile-views`` and ``integration-tables``: the views equal
+  those of the working build (Liberty, LEF and scan chain files compared
+  without their date lines), and the regenerated
+  ``doc/integration_tables.rst`` equals the committed one (the checkout was
+  clean after the run).
+* ``regress``: 262,144 blocks (2,097,152 symbols) over seeds 1 to 8, 8.000
+  symbols per cycle, latency 28 to 28; ``fourstate``, ``scan-tile`` and
+  ``scan-top`` (8 chains, 916 s) passed; ``flat-timing`` passed at SS and FF
+  in both modes (setup +7 ps at SS, hold +10 ps at FF).
+* The planted faults of ``digest-fault``, ``integration-faults`` and
+  ``top-clock-regions`` were caught.
+
+The figures equal those of the README. The log is not committed; the lines
+above are read from it.
+
+The rebuild before it:
+
 ``make signoff`` ran from a clean checkout of commit ``38a1cfc`` (SLVT clock
 trees, the west and east band drivers, tile leaves of 30 registers) into an
 empty ``build/``, started at 09:48 UTC with an empty ``HOME``. The tile

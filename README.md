@@ -38,11 +38,10 @@ give SIGNOFF PASS with `signoff run --release`: `cpr_tile` in run
 `728921ea89ce` (28 checks, `build/signoff/cpr_tile.release`) and `cpr_top`
 in run `b714098595a6-54f336df7485-eco-56c9f55b5ceb-trim-e4f271c4171b`
 (30 checks, `build/signoff/cpr_top.release`; the plain run into
-`build/signoff/cpr_top` passed the same 30). The tile was rebuilt to its
-recorded layout by the `make signoff` from a clean checkout of commit
-`38a1cfc`; the top was built in the working build from that checkout's
-route with the repair rounds of commit `7ea80f3`. `make signoff` now runs
-both levels' sign-off with `--release`.
+`build/signoff/cpr_top` passed the same 30). `make signoff` runs both
+levels' sign-off with `--release`, and its run from a clean checkout of the
+release commit `8123937` rebuilt both layouts to their recorded digests
+with SIGNOFF PASS and the same figures (section Release).
 
 The clock trees of both levels are built from SLVT buffers, and the tile's
 clock gates are ICGx2 SLVT cells. The top's clock is a designed trunk and
@@ -121,27 +120,34 @@ Known weaknesses:
 
 ## Release
 
-Release 1.0 is the design and documents of the commit that wrote this
-section (`doc/release_notes.rst`). It is declared once a `make signoff` from a
-clean checkout of that commit, into an empty `build/`, gives the figures below;
-that run and its result are recorded in `runs/index.rst`, section
-"Clean-checkout rebuild". Its exit criteria and their runs:
+Release 1.0 is declared at commit `8123937` (`doc/release_notes.rst`). A
+`make signoff` from a clean checkout of that commit, into an empty `build/`
+with an empty `HOME`, ran for 171 minutes from 15:27 UTC and ended with exit
+status 0: both levels rebuilt to their recorded layout digests and gave
+SIGNOFF PASS with `--release`, and every other step passed with the figures
+of this README (`runs/index.rst`, section "Clean-checkout rebuild"). Later
+commits add records and the read-back's correction for the clock ports
+(`scripts/view_readback.tcl`, `scripts/view_readback.py` and the
+`views-readback-faults` target, none of them part of `make signoff`); none
+changes an input of the layouts or of a `make signoff` step. Its exit
+criteria and their runs:
 
 | criterion | state | run |
 |---|---|---|
-| both levels signed off in both modes, `signoff run --release`, pending list empty | SIGNOFF PASS with `--release` on the tile (run `728921ea89ce`, 28 checks) and on the top (run `b714098595a6-54f336df7485-eco-56c9f55b5ceb-trim-e4f271c4171b`, 30 checks); `signoff/pending` empty | `build/signoff/cpr_tile.release`, `build/signoff/cpr_top.release` |
+| both levels signed off in both modes, `signoff run --release`, pending list empty | SIGNOFF PASS with `--release` on the tile (run `728921ea89ce`, 28 checks) and on the top (run `b714098595a6-54f336df7485-eco-56c9f55b5ceb-trim-e4f271c4171b`, 30 checks), in the working build and in the clean checkout of `8123937`; `signoff/pending` empty | `build/signoff/cpr_tile.release`, `build/signoff/cpr_top.release`; `make signoff` of `8123937` |
 | shadow bank rewritten at full rate while all eight ports read, the swap on the marker, bit-exact | the bench's `bankswap` run passes in sign-off on both levels; the full-rate writes, the read ports and the swap edge are asserted in every tile by `make bench-tiles` (CI) | `runs/bench_regress.rst` |
-| eight symbols per cycle, exactly 28 cycles, over at least 1,000,000 symbols | `make regress` in the clean checkout of `38a1cfc`: 262,144 blocks (2,097,152 symbols) over eight seeds, bit-exact, 8.0 symbols per cycle, 28 and 28 cycles | `runs/bench_regress.rst` |
+| eight symbols per cycle, exactly 28 cycles, over at least 1,000,000 symbols | `make regress` in the clean checkout of `8123937`: 262,144 blocks (2,097,152 symbols) over eight seeds, bit-exact, 8.0 symbols per cycle, 28 and 28 cycles | `runs/bench_regress.rst`, `runs/index.rst` |
 | views written and read back | `VIEW READBACK PASS` on both levels on the final layouts, largest remainder 6.2 ps against 10 ps, with the top's views written without the clock port's driving cell (commit `8123937`; the views before it counted that cell into every arc, 15.5 ps on `clk` at SS) and the read-back's clock ports undriven on both sides | `runs/view_readback.rst` |
 | integration notes and power | `doc/integration.rst` with its tables regenerated from the final runs (`make integration-tables`); `runs/power.rst` on the final layouts (block 321.0 mW at TT under the workload, 10.27 W for 32 instances) | `doc/integration_tables.rst`, `runs/power.rst` |
-| `make signoff` from a clean checkout of the release commit | open when this section was written: the run on `38a1cfc` rebuilt the tile as recorded and a top before the last change to the repair rounds | `runs/index.rst` |
+| `make signoff` from a clean checkout of the release commit | commit `8123937`: exit status 0 in 171 minutes, both layouts at their recorded digests, integration tables equal to those committed | `runs/index.rst` |
 
 ## Targets and results
 
 Figures are from tile run `728921ea89ce` and top run
 `b714098595a6-54f336df7485-eco-56c9f55b5ceb-trim-e4f271c4171b`, as their
 `signoff run --release` and the target checks measured them in the working
-build (design of this commit).
+build and again in the `make signoff` of a clean checkout of commit
+`8123937`.
 
 | target | required | measured | source |
 |---|---|---|---|
