@@ -74,7 +74,6 @@ Known weaknesses:
   at SS) above its longest (166.6 ps), as `write_timing_model` wrote them;
   the cause was not traced (`doc/integration_tables.rst`, section Insertion
   delay).
-
 - Mutants that change nothing at the ports of either level stay listed: the
   south delay SRAM's write enable stuck at 1 (an entry written on an idle slot
   is never read) and the lost history reset of one window sum in the tile
