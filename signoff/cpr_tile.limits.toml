@@ -21,8 +21,8 @@ modes = ["shift"]
 period_ns = 10.0
 uncertainty_ns = [0.008, 0.025]
 
-# Outline fixed at RTL freeze: the core sized for 58% final standard-cell utilization
-# (about 2,640 um2 of cells), with the pin margin around it.
+# Outline of release 1.0 (63.67 by 76.14 um), whose core holds 58% final standard-cell utilization;
+# neighbours abut it, so it stays. The bound is 0.5% above it.
 [[goal]]
 figure = "die_area_um2"
-max = 5000
+max = 4872

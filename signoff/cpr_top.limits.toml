@@ -71,8 +71,9 @@ min = 28
 figure = "bench_latency_max_cycles"
 max = 28
 
-# Outline fixed at RTL freeze: two rows of four tiles at 58% utilization, channels of at most
-# 12 um, the bands and strips, about 2:1.
+# Outline of release 1.0 (354.24 by 177.12 um): two rows of four tiles at 58% utilization,
+# channels of at most 12 um, the bands and strips, 2:1. Neighbours abut it, so it stays.
+# The bound is 0.5% above it.
 [[goal]]
 figure = "die_area_um2"
-max = 64600
+max = 63057
