@@ -43,7 +43,8 @@ TOP_SYNTH_INPUTS = $(CPR_TOP_RTL) $(wildcard $(addsuffix /*.vh,$(CPR_TOP_INC))) 
 	$(wildcard constraints/cpr_top*.sdc) scripts/top_rtl_files.py
 # The hooks from the clock tree on are keyed with the routing stages, not here. The targets file is read by the
 # checks alone and stays out of every key.
-TOP_ROUTE_SCRIPTS = flow/cpr_top/pre_cts.tcl flow/cpr_top/post_cts.tcl flow/cpr_top/final_report.tcl
+TOP_ROUTE_SCRIPTS = flow/cpr_top/pre_cts.tcl flow/cpr_top/post_cts.tcl flow/cpr_top/hold_margins.tcl \
+	flow/cpr_top/global_route.tcl flow/cpr_top/final_report.tcl
 TOP_LAYOUT_INPUTS = $(TOP_SYNTH_INPUTS) flow/cpr_top/layout.mk \
 	$(filter-out $(TOP_ROUTE_SCRIPTS) flow/cpr_top/targets.tcl,$(wildcard flow/cpr_top/*.tcl)) \
 	flow/common/pin_edge.tcl flow/common/wire_rc.tcl flow/common/place_repair.tcl flow/common/supply_connect.tcl
@@ -164,6 +165,16 @@ top-faults: $(TOP_RESULTS)/3_place.odb $(TOP_OBJECTS)/vars.tcl
 		> $(TOP_FAULTS)/picture.log 2>&1; then \
 		echo "FAULT MISSED top_layout_picture: a missing GDS passed"; status=1; \
 	else echo "fault caught top_layout_picture: $$(tail -1 $(TOP_FAULTS)/picture.log)"; fi; \
+	echo 'read_db $(TOP_RESULTS)/3_place.odb' > $(TOP_FAULTS)/slews.tcl; \
+	echo 'set block [ord::get_db_block]; set inst [lindex [$$block getInsts] 0]' >> $(TOP_FAULTS)/slews.tcl; \
+	echo '[$$block findNet clk] rename [$$inst getName]; write_db $(TOP_FAULTS)/renamed.odb' >> $(TOP_FAULTS)/slews.tcl; \
+	$(OPENROAD) -no_splash -exit $(TOP_FAULTS)/slews.tcl > $(TOP_FAULTS)/slews_db.log 2>&1; \
+	if FLOW_HOME=$(FLOW_HOME) SLEW_VARS=$(TOP_OBJECTS)/vars.tcl SLEW_ODB=$(TOP_FAULTS)/renamed.odb \
+		SLEW_SPEF=$(TOP_FAULTS)/none.spef SLEW_LIBS='$(TOP_VIEW_TYPICAL_LIBS)' SLEW_SDC=constraints/cpr_top_func.sdc \
+		SLEW_OUT=$(TOP_FAULTS)/slews.txt $(OPENROAD) -no_splash -exit scripts/clock_slews.tcl \
+		> $(TOP_FAULTS)/slews.log 2>&1 || ! grep -q 'shares its name' $(TOP_FAULTS)/slews.log; then \
+		echo "FAULT MISSED clock_slews: a clock net named after an instance passed"; status=1; \
+	else echo "fault caught clock_slews: $$(grep -m1 'shares its name' $(TOP_FAULTS)/slews.log)"; fi; \
 	exit $$status
 
 # stable names for sign-off: the current tile views and the top's netlist
@@ -181,7 +192,7 @@ top-early: top-links $(TOP_RESULTS)/2_floorplan.odb
 # clock tree to GDS
 # From the tree on, the flow reads flow/cpr_top/route.mk, and the stages run in a folder keyed by the placement and
 # by their own settings, so that a change to those reuses the placed top.
-TOP_ROUTE_INPUTS = flow/cpr_top/route.mk $(TOP_ROUTE_SCRIPTS) flow/common/post_cts.tcl scripts/clock_latency.tcl scripts/clock_regions.tcl
+TOP_ROUTE_INPUTS = flow/cpr_top/route.mk $(TOP_ROUTE_SCRIPTS) scripts/clock_latency.tcl scripts/clock_regions.tcl
 TOP_ROUTE_KEY = $(eval TOP_ROUTE_KEY := $(TOP_KEY)-$(call top_key,$(TOP_ROUTE_INPUTS)))$(TOP_ROUTE_KEY)
 TOP_ROUTE_RESULTS = $(TOP_WORK)/results/asap7/cpr_top/$(TOP_ROUTE_KEY)
 TOP_ROUTE_LOGS = $(TOP_WORK)/logs/asap7/cpr_top/$(TOP_ROUTE_KEY)
@@ -238,10 +249,12 @@ $(TOP_ROUTE_RESULTS)/6_final.gds: $(TOP_ROUTE_RESULTS)/6_final.odb
 # parasitics. The second ('sizes') works on the first round's final extraction, where those buffers are extracted
 # too, and only resizes clock buffers, so that both its balance and its hold repair read the clock true.
 TOP_ECO_HOLD_MARGIN = 5
-TOP_ECO_INPUTS = scripts/top_eco.tcl flow/common/wire_rc.tcl scripts/clock_latency.tcl scripts/clock_regions.tcl
-TOP_ECO_KEY = $(eval TOP_ECO_KEY := $(TOP_ROUTE_KEY)-eco-$(call top_key,$(TOP_ECO_INPUTS),$(TOP_ECO_HOLD_MARGIN) taps))$(TOP_ECO_KEY)
+TOP_ECO_SPLIT_SLEW = 45
+TOP_ECO_INPUTS = scripts/top_eco.tcl flow/common/wire_rc.tcl scripts/clock_latency.tcl scripts/clock_regions.tcl \
+	scripts/clock_slews.tcl
+TOP_ECO_KEY = $(eval TOP_ECO_KEY := $(TOP_ROUTE_KEY)-eco-$(call top_key,$(TOP_ECO_INPUTS),$(TOP_ECO_HOLD_MARGIN) $(TOP_ECO_SPLIT_SLEW) taps))$(TOP_ECO_KEY)
 TOP_ECO_RESULTS = $(TOP_WORK)/results/asap7/cpr_top/$(TOP_ECO_KEY)
-TOP_TRIM_KEY = $(eval TOP_TRIM_KEY := $(TOP_ECO_KEY)-trim-$(call top_key,$(TOP_ECO_INPUTS),$(TOP_ECO_HOLD_MARGIN) sizes))$(TOP_TRIM_KEY)
+TOP_TRIM_KEY = $(eval TOP_TRIM_KEY := $(TOP_ECO_KEY)-trim-$(call top_key,$(TOP_ECO_INPUTS),$(TOP_ECO_HOLD_MARGIN) $(TOP_ECO_SPLIT_SLEW) sizes))$(TOP_TRIM_KEY)
 TOP_TRIM_RESULTS = $(TOP_WORK)/results/asap7/cpr_top/$(TOP_TRIM_KEY)
 orfs_top_eco = $(call orfs_top,$(1),,flow/cpr_top/route.mk) CPR_TILE_GDS=$(abspath $(TOP_TILE_GDS))
 # the final top, which the checks and views below read
@@ -253,9 +266,14 @@ define top_eco_round
 $(2)/6_1_fill.odb: $(3)/6_final.odb
 	mkdir -p $$(@D) $(TOP_WORK)/logs/asap7/cpr_top/$(1) $(TOP_WORK)/reports/asap7/cpr_top/$(1)
 	cp $(3)/1_synth.sdc $(3)/5_route.sdc $(3)/6_1_fill.sdc $$(@D)/
+	FLOW_HOME=$(FLOW_HOME) SLEW_VARS=$(TOP_ROUTE_OBJECTS)/vars.tcl SLEW_ODB=$(3)/$(4) SLEW_SPEF=$(3)/6_final.spef \
+		SLEW_LIBS='$(TOP_VIEW_TYPICAL_LIBS)' SLEW_SDC=constraints/cpr_top_func.sdc SLEW_OUT=$$(@D)/clock_slews_tt.txt \
+		$(OPENROAD) -no_splash -threads $(TOP_CORES) -exit scripts/clock_slews.tcl > $$(@D)/clock_slews.log 2>&1 \
+		|| { tail -3 $$(@D)/clock_slews.log; exit 1; }
 	$$(call orfs_top_eco,$(1)) RUN_SCRIPT=scripts/top_eco.tcl RUN_LOG_NAME_STEM=6_0_eco \
 		ECO_ODB=$$(abspath $(3)/$(4)) ECO_SPEF=$$(abspath $(3)/6_final.spef) \
-		ECO_RESULTS=$$(abspath $$(@D)) ECO_HOLD_MARGIN=$(TOP_ECO_HOLD_MARGIN) ECO_BALANCE=$(5) run
+		ECO_RESULTS=$$(abspath $$(@D)) ECO_HOLD_MARGIN=$(TOP_ECO_HOLD_MARGIN) ECO_BALANCE=$(5) \
+		ECO_CLOCK_SLEWS=$$(abspath $$(@D)/clock_slews_tt.txt) ECO_SPLIT_SLEW=$(TOP_ECO_SPLIT_SLEW) run
 	@test -s $$@ || { echo "top.mk: the hold repair wrote no $$@"; exit 1; }
 
 $(2)/6_final.odb: $(2)/6_1_fill.odb

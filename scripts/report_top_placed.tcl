@@ -18,7 +18,7 @@ proc picture_group {inst} {
         return tap
     }
     set name [$inst getName]
-    set unit [lindex [split $name /] 0]
+    set unit [lindex [split $name /.] 0]
     foreach {pattern group} {
         u_feeder feeder u_strip_* strip u_delay_buffer strip u_control_* control u_core_reset_sync control
         u_selector selector u_unwrap unwrap u_phase_* unwrap u_derot* derotation u_map_slicer slicer
@@ -34,8 +34,8 @@ proc picture_group {inst} {
 
 # the module path of an instance, without the cell's own name
 proc module_of {name} {
-    set parts [split $name /]
-    return [expr {[llength $parts] > 1 ? [join [lrange $parts 0 end-1] /] : "(top)"}]
+    set parts [split $name /.]
+    return [expr {[llength $parts] > 1 ? [join [lrange $parts 0 end-1] .] : "(top)"}]
 }
 
 proc run_report {} {

@@ -5,7 +5,7 @@
 # pins and so its parasitics, while a buffer added to an extracted net does not read true.
 source $::env(SCRIPTS_DIR)/util.tcl
 
-foreach name {ECO_ODB ECO_SPEF ECO_RESULTS ECO_HOLD_MARGIN ECO_BALANCE CPR_SDC CORNERS} {
+foreach name {ECO_ODB ECO_SPEF ECO_RESULTS ECO_HOLD_MARGIN ECO_BALANCE ECO_CLOCK_SLEWS ECO_SPLIT_SLEW CPR_SDC CORNERS} {
     if {![env_var_exists_and_non_empty $name]} {
         error "top_eco: $name is not set"
     }
@@ -301,22 +301,28 @@ if {$::env(ECO_BALANCE) eq "taps"} {
     }
 
     # leaf nets split where their far registers see too much slew
-    # The builder's leaves take up to 60 registers within 80 um. In the east band, whose registers sit among the
-    # SRAMs, six such leaves of run 5f0f7004144c-dacb5aa5990c-eco-317768157c51-trim-ff8774bf64a3 reached 83 ps of
-    # slew at their farthest registers at TT against sign-off's 60, from buffers whose own output read 24 to 29 ps:
-    # the wire, not the driver. They read 67 to 85 ps at SS on the same extraction and no leaf under 60 ps at TT read
-    # more than 64 at SS, so every leaf with a register over 55 ps at SS keeps its nearer half of the registers, and
-    # the farther half goes to a BUFx12f at its centre, fed from the leaf buffer's own input. A sink moved off an
-    # extracted net leaves that net's parasitics as they were; the new buffer and its net read without wires here
-    # and extracted in the second round. The builder's upper levels drive registers too: on run
-    # b714098595a6-54f336df7485-eco-a8270a7abc26-trim-00ced369e18d two registers on clknet_4_12_0_clk_tap_channel_west_net,
-    # 21 ps of wire from their buffer, read 64.4 ps at TT, so every builder net is split alike, however few its
-    # registers.
+    # Sign-off reads clock slew at TT, so the split is keyed on the route's extraction read at TT alone
+    # (scripts/clock_slews.tcl, ECO_CLOCK_SLEWS). The wire, not the driver, makes those slews: on run
+    # b714098595a6-54f336df7485-eco-56c9f55b5ceb-trim-e4f271c4171b a leaf of 30 registers within 13 um of its buffer
+    # routed 2,112 ohm to its farthest register on M2 and M3 and read 59.3 ps at TT, with 13.5 ps at the buffer's own
+    # output. Every clock net of the builder's with a register over ECO_SPLIT_SLEW at TT keeps its nearer half of the
+    # registers, and the farther half goes to a BUFx12f at its centre, fed from the net's buffer's own input. A sink
+    # moved off an extracted net leaves that net's parasitics as they were; the new buffer and its net read without
+    # wires here and extracted in the second round.
+    set tt_slews {}
+    set stream [open $::env(ECO_CLOCK_SLEWS)]
+    foreach line [split [read $stream] "\n"] {
+        if {$line eq ""} continue
+        if {![regexp {^(\S+) ([0-9.]+) ([0-9]+)$} $line -> name slew count]} {
+            error "top_eco: unreadable line '$line' in $::env(ECO_CLOCK_SLEWS)"
+        }
+        dict set tt_slews $name $slew
+    }
+    close $stream
     set split_nets {}
     set leaves {}
     foreach net [lsort -command {apply {{a b} {string compare [$a getName] [$b getName]}}} [$block getNets]] {
         if {[$net getSigType] ne "CLOCK" || ![string match clknet_* [$net getName]]} continue
-        set worst 0
         set sinks {}
         set driver ""
         foreach iterm [$net getITerms] {
@@ -324,11 +330,14 @@ if {$::env(ECO_BALANCE) eq "taps"} {
                 set driver [$iterm getInst]
             } elseif {[$iterm isInputSignal] && [[[$iterm getInst] getMaster] isSequential]} {
                 lappend sinks $iterm
-                set pin [sta::find_pin [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]
-                set worst [expr {max($worst, [get_property $pin slew_max_rise])}]
             }
         }
-        if {$worst > 55.0 && $driver ne ""} {
+        if {![llength $sinks]} continue
+        if {![dict exists $tt_slews [$net getName]]} {
+            error "top_eco: clock net [$net getName] is missing from $::env(ECO_CLOCK_SLEWS)"
+        }
+        set worst [dict get $tt_slews [$net getName]]
+        if {$worst > $::env(ECO_SPLIT_SLEW) && $driver ne ""} {
             lappend leaves [list $net $driver $sinks $worst]
         }
     }
@@ -363,7 +372,7 @@ if {$::env(ECO_BALANCE) eq "taps"} {
             $iterm connect $far_net
         }
         dict set split_nets [$net getName] $net
-        utl::info FLW 942 [format "top_eco: %s split, %d of %d registers to %s (%.1f ps of slew at SS)" [$net getName] \
+        utl::info FLW 942 [format "top_eco: %s split, %d of %d registers to %s (%.1f ps of slew at TT)" [$net getName] \
             [llength $far] [llength $sinks] $name $worst]
     }
 

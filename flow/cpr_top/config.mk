@@ -23,8 +23,7 @@ export CORNER = WC
 export ASAP7_USE_VT = LVT RVT SLVT
 export ADDER_MAP_FILE =
 export SYNTH_ARGS = -noabc
-export SYNTH_HIERARCHICAL = 1
-export SYNTH_MINIMUM_KEEP_SIZE = 0
+export SYNTH_HIERARCHICAL = 0
 
 # repair corners
 export CORNERS = slow fast

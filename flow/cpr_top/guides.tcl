@@ -40,7 +40,7 @@ dict for {strip span} $strips {
     for {set stage 0} {$stage < 3} {incr stage} {
         set centre [expr {$strip_start + ($stage + 1) * ($strip_end - $strip_start) / 4}]
         guide $block strip_${strip}_$stage [list [expr {$centre - $window}] $low [expr {$centre + $window}] $high] \
-            [list "^u_strip_$strip/g_stage\\\\?\\\[$stage\\\\?\\\]\\."]
+            [list "^u_strip_$strip\[/.\]g_stage\\\\?\\\[$stage\\\\?\\\]\\."]
     }
 }
 utl::info FLW 924 "guides: $input_count input register flip-flops in the west band, strip stages in six windows"

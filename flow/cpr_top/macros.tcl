@@ -43,7 +43,7 @@ set track [[[ord::get_db_tech] findLayer M4] getPitch]
 set delay_x [expr {$east_band_x + $neighbour_channel}]
 set bump_row_pitch [microns_to_dbu 50]
 foreach inst [dict get $macros fakeregfile_64x64] {
-    set wrapper [lindex [split [$inst getName] /] end-1]
+    set wrapper [lindex [split [$inst getName] /.] end-1]
     switch -glob $wrapper {
         *north {
             set centre [expr {$die_height / 2 + $bump_row_pitch}]

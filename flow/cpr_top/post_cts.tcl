@@ -104,6 +104,60 @@ foreach entry $::sram_clock_pins {
         [$leaf_buffer getName] [expr {$best_distance / double([$block getDbUnitsPerMicron])}]]
 }
 
+# east band leaves
+# The builder's leaves of up to 60 registers route on M2 and M3 among the east band's registers, where the tree's wire
+# estimate takes M5. On run b714098595a6-54f336df7485-eco-56c9f55b5ceb-trim-e4f271c4171b the east band's 60-register
+# leaves routed 1,004 to 1,689 ohm to their farthest register and read 36 to 50 ps of clock slew at TT, from buffers
+# whose own output read 13 to 25 ps, and the tile's leaves of 30 registers routed at most 1,345 ohm and 29.9 ps. Every
+# east band leaf is cut into groups of at most EAST_LEAF_REGISTERS along the longer side of its box, and each group
+# but the one nearest the leaf buffer gets a copy of that buffer at its centre, fed from the buffer's own input.
+set leaf_limit $::env(EAST_LEAF_REGISTERS)
+set east_splits 0
+foreach leaf $east_leaves {
+    set sinks {}
+    foreach iterm [$leaf getITerms] {
+        if {[$iterm isInputSignal] && [[[$iterm getInst] getMaster] isSequential]} {
+            lappend sinks $iterm
+        }
+    }
+    set groups [expr {int(ceil([llength $sinks] / double($leaf_limit)))}]
+    if {$groups < 2} continue
+    set driver [leaf_driver $leaf]
+    set xs [lmap iterm $sinks {lindex [[$iterm getInst] getLocation] 0}]
+    set ys [lmap iterm $sinks {lindex [[$iterm getInst] getLocation] 1}]
+    set axis [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] >= \
+        [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys] ? 0 : 1}]
+    set ranked [lsort -integer -index 0 [lmap iterm $sinks {list [lindex [[$iterm getInst] getLocation] $axis] $iterm}]]
+    set size [expr {int(ceil([llength $ranked] / double($groups)))}]
+    lassign [$driver getLocation] driver_x driver_y
+    set chunks {}
+    for {set start 0} {$start < [llength $ranked]} {incr start $size} {
+        set members [lmap entry [lrange $ranked $start [expr {$start + $size - 1}]] {lindex $entry 1}]
+        set x [expr {[tcl::mathop::+ {*}[lmap iterm $members {lindex [[$iterm getInst] getLocation] 0}]] / [llength $members]}]
+        set y [expr {[tcl::mathop::+ {*}[lmap iterm $members {lindex [[$iterm getInst] getLocation] 1}]] / [llength $members]}]
+        lappend chunks [list [expr {abs($x - $driver_x) + abs($y - $driver_y)}] $x $y $members]
+    }
+    set chunks [lsort -integer -index 0 $chunks]
+    foreach chunk [lrange $chunks 1 end] {
+        lassign $chunk distance x y members
+        set buffer [odb::dbInst_create $block [$driver getMaster] clkbuf_east_leaf_$east_splits]
+        $buffer setLocation $x $y
+        $buffer setPlacementStatus PLACED
+        set net [odb::dbNet_create $block clknet_east_leaf_${east_splits}_net]
+        $net setSigType CLOCK
+        [$buffer findITerm A] connect [[$driver findITerm A] getNet]
+        [$buffer findITerm Y] connect $net
+        foreach iterm $members {
+            $iterm disconnect
+            $iterm connect $net
+        }
+        incr east_splits
+    }
+    utl::info FLW 952 [format "post_cts: %s cut into %d leaves of at most %d of its %d registers" [$leaf getName] \
+        [llength $chunks] $size [llength $sinks]]
+}
+utl::info FLW 952 "post_cts: $east_splits leaf buffers added in the east band"
+
 # regions and their taps
 # A tile's registers are counted at the arrival on its clock pin plus the tile's own insertion delay from its slow
 # view.
@@ -203,7 +257,18 @@ dict for {region value} $latency {
     utl::info FLW 929 [format "post_cts: %s at %.1f ps (slow corner, late, placement parasitics)" $region $value]
 }
 
-# The port budgets' reference register is the one nearest the mean arrival when the constraints are read, so the
-# wires are estimated first.
+# repair
+# Port budgets count from the mean clock arrival at the registers, which exists only once the tree is built, so the
+# constraints are read again here and timing is repaired after that instead of inside the stock CTS step. The
+# budgets' reference register is the one nearest the mean arrival when the constraints are read, so the wires are
+# estimated first.
 estimate_parasitics -placement
-source flow/common/post_cts.tcl
+set ::clock_tree_built 1
+read_sdc $::env(CPR_SDC)
+source flow/cpr_top/hold_margins.tcl
+repair_with_margins -placement
+detailed_placement
+check_placement -verbose
+global_connect
+estimate_parasitics -placement
+report_metrics 4 "cts after repair"

@@ -3,7 +3,7 @@
 # flip-flop of the kit has an asynchronous reset, and they stay out of scan.
 set block [ord::get_db_block]
 set db [ord::get_db]
-set non_scan {*reset_sync/sync_stage_* u_apb_slave/p_alive* u_apb_core/c_open*}
+set non_scan {*reset_sync[/.]sync_stage_* u_apb_slave[/.]p_alive* u_apb_core[/.]c_open*}
 
 proc scan_port_net {block name} {
     set bterm [$block findBTerm $name]

@@ -99,7 +99,7 @@ proc scan_serpentine {flops bin} {
 }
 
 proc scan_stitch {block chain order} {
-    set first_stages [lmap inst $order {expr {[string match *_sync/sync_stage_1* [$inst getName]] ? $inst : [continue]}}]
+    set first_stages [lmap inst $order {expr {[string match {*_sync[/.]sync_stage_1*} [$inst getName]] ? $inst : [continue]}}]
     if {[llength $first_stages] && [lindex $order end] in $first_stages} {
         set order [concat $first_stages [lmap inst $order {expr {$inst in $first_stages ? [continue] : $inst}}]]
     }
