@@ -236,11 +236,15 @@ the demapper's capturing registers at the arrival of the top's ``clk`` pin plus
 that mean, at SS and at FF alike, and the APB master at the ``pclk`` pin plus
 its mean.
 
-The tree paths of the Liberty view bound the insertion for a tree builder that
-reads it from Liberty, but they are taken without the clock port's driving
-cell, and the shortest path of the top's view ends at a tile's clock pin, not
-at a register, since the view takes each tile as a cell with a tree of its
-own. The mean in the last column is the figure to balance against.
+The tree paths of the Liberty views bound the insertion for a tree builder that
+reads it from Liberty. Each is the clock arrival of one register from the
+clock pin, the earliest or the latest. On the top's ``clk`` the shortest path
+ends at a register of the top itself, and the longest at a register inside a
+tile, so it holds both the top's tree to the tile's clock pin and the tile's
+own tree. The paths are taken without the clock port's driving cell and
+without derates. The mean in the last column is read under the constraints as
+signed off, with the driving cell, and can lie above the longest path, as it
+does for the tile and for ``pclk``. The mean is the figure to balance against.
 
 APB clock crossing
 ~~~~~~~~~~~~~~~~~~

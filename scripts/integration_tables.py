@@ -497,6 +497,10 @@ def insertion_rows(level):
             tree = level.libs[corner]["pins"].get(port, {}).get("tree", {})
             if set(tree) != {"min", "max"}:
                 raise InputError(f"{level.cell}_{corner}.lib gives no clock tree path for {port}")
+            # the top's 1.0 views, whose latest register lacked its tile's own tree, read min above max
+            if tree["min"] > tree["max"]:
+                raise InputError(f"{level.cell}_{corner}.lib gives {port} a min_clock_tree_path of {tree['min']} ps "
+                                 f"above its max_clock_tree_path of {tree['max']} ps")
             key = f"clock_arrival_{clock}_func_{name}_ns"
             if key not in figures:
                 raise InputError(f"the sign-off report of {level.cell} has no figure {key}")
@@ -673,9 +677,12 @@ def write(path, top, tile, config_path, config, empty):
     block(lines, "clocks", [read_from + " Clocks of the views' SDC."],
           ["level", "clock", "port", "period", "setup uncertainty", "hold uncertainty"],
           [row for level in levels for row in clock_rows(level)])
-    block(lines, "insertion", [read_from + " The clock tree paths are those of the Liberty views (rise). The mean is the "
-                               "sign-off report's mean clock arrival at the level's own registers in the func mode, "
-                               "which the port budgets count from."],
+    block(lines, "insertion", [read_from + " The clock tree paths are those of the Liberty views (rise), the clock "
+                               "arrival of the earliest and of the latest register from the clock pin, a tile's own "
+                               "tree included, without a driving cell on the clock port and without derates. The mean "
+                               "is the sign-off report's mean clock arrival at the level's own registers in the func "
+                               "mode, with the constraints' driving cell and derates, which the port budgets count "
+                               "from."],
           ["level", "clock port", "corner", "min tree path", "max tree path", "mean at registers"],
           [row for level in levels for row in insertion_rows(level)])
 
