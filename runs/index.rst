@@ -109,6 +109,27 @@ cell counts are those of ``make top-cells``.
 .. _cpr_top_grid.rst: cpr_top_grid.rst
 .. _cpr_top_clock.rst: cpr_top_clock.rst
 
+Release 1.0 against the limits of 1.1
+-------------------------------------
+
+The clean checkout of commit ``8123937`` that the rebuild below made, with
+its ``build/`` from that run, was given the locked limit files of release 1.1
+(die-area bounds of 4,872 um2 for the tile and 63,057 um2 for the top, the
+outlines of 1.0 plus 0.5%) and ran ``make tile-signoff`` and
+``make top-signoff`` from 22:41 UTC. The layouts were not built again, since
+no input of them changed.
+
+=========  ==================================  =========  ==================================
+level      verdict                             time       figures
+=========  ==================================  =========  ==================================
+cpr_tile   SIGNOFF PASS, 28 checks, lock 3/3   4.6 min    20,239 cells, 4,848 um2, 8.50 mW
+cpr_top    SIGNOFF PASS, 30 checks, lock 3/3   19.8 min   30,646 cells, 62,743 um2, 108.78 mW
+=========  ==================================  =========  ==================================
+
+The first attempt compared the checkout against an older copy of the locked
+files and failed ``lock`` on both limit files; it was run again once that
+copy matched the current lock. The other figures equal those of 1.0.
+
 Clean-checkout rebuild
 ----------------------
 
