@@ -267,7 +267,7 @@ $(2)/6_1_fill.odb: $(3)/6_final.odb
 	mkdir -p $$(@D) $(TOP_WORK)/logs/asap7/cpr_top/$(1) $(TOP_WORK)/reports/asap7/cpr_top/$(1)
 	cp $(3)/1_synth.sdc $(3)/5_route.sdc $(3)/6_1_fill.sdc $$(@D)/
 	FLOW_HOME=$(FLOW_HOME) SLEW_VARS=$(TOP_ROUTE_OBJECTS)/vars.tcl SLEW_ODB=$(3)/$(4) SLEW_SPEF=$(3)/6_final.spef \
-		SLEW_LIBS='$(TOP_VIEW_TYPICAL_LIBS)' SLEW_SDC=constraints/cpr_top_func.sdc SLEW_OUT=$$(@D)/clock_slews_tt.txt \
+		SLEW_LIBS='$$(TOP_VIEW_TYPICAL_LIBS)' SLEW_SDC=constraints/cpr_top_func.sdc SLEW_OUT=$$(@D)/clock_slews_tt.txt \
 		$(OPENROAD) -no_splash -threads $(TOP_CORES) -exit scripts/clock_slews.tcl > $$(@D)/clock_slews.log 2>&1 \
 		|| { tail -3 $$(@D)/clock_slews.log; exit 1; }
 	$$(call orfs_top_eco,$(1)) RUN_SCRIPT=scripts/top_eco.tcl RUN_LOG_NAME_STEM=6_0_eco \
