@@ -1,13 +1,76 @@
 Chaozhou-CPR release notes
 ==========================
 
-This note lists the exit criteria of release 1.0 with the runs that stand
+This note lists the exit criteria of each release with the runs that stand
 for them, the deliverables, the known weaknesses, and the checks that were
 not run. Every figure names the run that made it; runs are described in
 ``runs/index.rst`` and the records it points to.
 
+Release 1.1
+-----------
+
+Release 1.1 recovers the top's cells and power at the outline of 1.0. The
+outline, the pins on every edge, the supply grid at the boundary and the
+bump positions are those of 1.0, since both neighbours abut them, and the
+integration tables show the same pin and grid tables. The tile keeps its 1.0
+layout (run ``728921ea89ce``): every input of its build is unchanged, since
+each of its measured cuts would take its final utilization out of 57 to 59%
+at the fixed core.
+
+What changed at the top, and why (``runs/top_recovery.rst``):
+
+* Flat synthesis, so that the de-rotation's constant coefficient bits fold.
+  The tie copies fell from 1,845 to 161 and the placed cells from 30,646 to
+  25,316. The hooks that find instances by name take either separator.
+* Scan links repaired for hold to 10 ps and every other path to 20 ps,
+  after the tree and after global route, in the top's own hooks. The links
+  needed no buffer at 10 ps where 942 were added at 20 ps on the same
+  placement, with the same setup after the tree. The final top holds 1,756
+  hold buffers against 2,816.
+* The east band's clock leaves cut to 30 registers in the tree, from the
+  routed resistance of 1.0's leaves, and the routed split keyed on the slew
+  at TT in a session of its own. The worst clock pin reads 43.1 ps at TT
+  against 59.3 ps.
+* The top's views write the whole latency of the register that
+  ``write_timing_model`` picks for each clock tree path, so the longest
+  path on ``clk`` counts the tile's own tree (``runs/view_clock_paths.rst``).
+
+===================================  ================  ================
+figure                               1.0               1.1
+===================================  ================  ================
+setup, SS, func / shift              +19.0 / +311.1    +19.5 / +359.1
+hold, FF, func / shift               +10.0 / +10.0     +9.6 / +9.6
+clock-pin slew, TT (bar 60 ps)       59.3 ps           43.1 ps
+skew, SS / FF (bar 44 ps)            28.7 / 25.3 ps    26.7 / 23.2 ps
+mean insertion, SS / FF (bar 296)    272.3 / 196.0 ps  279.0 / 200.2 ps
+static drop, worst rail              1.80%             1.79%
+placed cells                         30,646            25,316
+hold buffers                         2,816             1,756
+clock cells                          298               320
+power, sign-off's estimate, TT       108.78 mW         107.87 mW
+===================================  ================  ================
+
+The top of 1.0 is run
+``b714098595a6-54f336df7485-eco-56c9f55b5ceb-trim-e4f271c4171b`` and that
+of 1.1 run ``aa64209d0e29-49819e9ab570-eco-1981a1ed212e-trim-780351a1d438``,
+both read by ``signoff run``. Flat timing of both netlists passed on the
+1.1 top at SS and FF in both modes (setup +7 ps at SS, hold +10 ps at FF),
+and the scan shift simulation of its netlist shifted all 8 chains
+(``SCAN PASS`` in 1,087 s).
+
+What stays open in 1.1:
+
+* The mean insertion rose by 6.7 ps with the cut leaves, and the wire length
+  by 7%, whose cause was not traced.
+* The tile's measured cuts wait for a derivative with a new outline.
+* The setup cost of the smaller leaves was not measured apart from flat
+  synthesis.
+
+Release 1.0
+-----------
+
 State
------
+~~~~~
 
 Release 1.0 is declared at commit ``8123937``. A ``make signoff`` from a
 clean checkout of that commit, into an empty ``build/`` with an empty
@@ -29,7 +92,7 @@ and the top's bands were driven from the trunk's centre
 (``runs/cpr_clock_slvt.rst``).
 
 Exit criteria
--------------
+~~~~~~~~~~~~~
 
 The criteria in full: both levels signed off in both modes by
 ``signoff run --release`` with the pending list empty; the shadow bank
@@ -68,7 +131,7 @@ modes (setup +7 ps at SS, hold +10 ps at FF), and the scan shift simulation
 of its final netlist passed on all 8 chains.
 
 Deliverables
-------------
+~~~~~~~~~~~~
 
 For each level, ``make tile-views`` and ``make top-views`` write to
 ``build/flow/cpr_tile/views`` and ``build/flow/cpr_top/views``:
@@ -98,7 +161,7 @@ What the views do not model:
   (``runs/power.rst``).
 
 Known weaknesses
-----------------
+~~~~~~~~~~~~~~~~
 
 * The top's views written before commit ``8123937`` counted the clock
   port's driving cell into every arc (15.5 ps on the longest ``clk`` tree
@@ -133,7 +196,7 @@ Known weaknesses
   typical view with a 10% derate.
 
 Checks not run
---------------
+~~~~~~~~~~~~~~
 
 * DRC is judged on sign-off's sample of the windows, not the whole layout.
 * LVS traces the GDS's metal and vias to the cells' pins; the kit has no

@@ -572,39 +572,42 @@ the area of every cell but fill (taps included) over the core, within one
 point. The first signed-off tile had 2,638 um2 of cells after the tree, its
 repair and about 1,100 hold buffers, so the core is 61.506 x 73.980 um (4,550
 um2, 1,139 sites by 274 rows, 1.2 times as tall as wide) inside a pin margin
-of 1.08 um. The outline is 63.666 x 76.140 um (4,848 um2, at most 5,000).
+of 1.08 um. The outline is 63.666 x 76.140 um (4,848 um2, at most 4,872, the outline of release 1.0 plus 0.5%).
 
 The top's outline follows from the tile by query. Two rows of tiles with a
 middle channel of 11.88 um, and north and south strips of 5.4 um, fix the
 height at 177.12 um. Four tiles a row with 4.32 um between neighbours and a
 west band of 8.64 um take 277.3 um of the width, and the 2:1 outline (354.24
-um, 62,743 um2, at most 64,600) leaves an east band of 75.8 um. That band holds
+um, 62,743 um2, at most 63,057) leaves an east band of 75.8 um. That band holds
 the two delay SRAMs (8.36 x 28 um) and the profile SRAM (8.36 x 42 um), each
 with about 10 um clear on its pin edge, and the de-rotation, slicing, selector
 and control logic at a local density near 60%.
 
 The planned sizes are those measured by class on the layouts at the new outline. The tile
 places 20,337 cells (no fill or taps) at four test phases, against a planned
-20,300. The top's own cells in its final layout break down as follows.
+20,300. The top is synthesized flat, so that the de-rotation's constant
+coefficient bits fold, and its own cells in its final layout (run
+``aa64209d0e29-49819e9ab570-eco-1981a1ed212e-trim-780351a1d438``) break
+down as follows.
 
 =====================================================  ======
 class                                                  cells
 =====================================================  ======
-registers                                              2,433
-logic                                                  19,149
-inverters                                              2,545
-tie copies, one for each load of a kept module's tie   1,845
-port, scan port and timing-driven placement buffers    1,467
-setup and design-rule repair buffers and clones        82
+registers                                              2,369
+logic                                                  14,988
+inverters                                              2,244
+tie copies, one for each constant pin of a macro     161
+port, scan port and timing-driven placement buffers    3,354
+setup and design-rule repair buffers and clones        124
 clock trunk, taps, leaf trees, splits and balance      320
-hold buffers                                           2,932
-total                                                  30,773
+hold buffers                                           1,756
+total                                                  25,316
 =====================================================  ======
 
-The top's planned size is therefore 30,700 cells, under the limit of 38,000.
-The target checks hold each level within 10% of its planned size. Hold
-buffers sit mostly on scan links and port paths, which the flow repairs to a
-20 ps margin.
+The top's planned size is therefore 25,300 cells, under the limit of 38,000.
+The target checks hold each level within 10% of its planned size. Scan links
+(a scan flip-flop's output to the next scan input on the same clock leaf)
+are repaired for hold to a 10 ps margin and every other path to 20 ps.
 
 The port budgets of the tile give half of the period (444 ps) to the top's
 side of every tile pin, since every tile input is launched by a channel

@@ -16,9 +16,9 @@ set channel_max 12
 set routing_layer M7
 set supply_layer M9
 
-# planned size of 30,700 own placed cells, measured by class after the designed clock (Specification, Main sizes),
+# planned size of 25,300 own placed cells, measured by class on the top of release 1.1 (Specification, Main sizes),
 # held within 10%; sign-off's limit of 38,000 stays
-set cells_max 33770
+set cells_max 27830
 set slvt_max_pct 32
 
 # clock tree at the slow and fast corners, in ps

@@ -1,0 +1,139 @@
+Recovery at the top
+===================
+
+The top of release 1.1 is built from flat synthesis, with scan links
+repaired for hold to their own margin, the east band's clock leaves cut to
+30 registers in the tree and the routed split of clock nets keyed on the
+slew at TT. The outline, the pins, the supply grid and the bumps are those
+of 1.0, and the tile keeps its 1.0 layout (run ``728921ea89ce``), since no
+input of its build changed. The runs are placement ``aa64209d0e29``, route
+``aa64209d0e29-49819e9ab570`` and the two repair rounds
+``aa64209d0e29-49819e9ab570-eco-1981a1ed212e`` and
+``aa64209d0e29-49819e9ab570-eco-1981a1ed212e-trim-780351a1d438``, the final
+top. The top of 1.0 is run
+``b714098595a6-54f336df7485-eco-56c9f55b5ceb-trim-e4f271c4171b``.
+
+Flat synthesis
+--------------
+
+``SYNTH_HIERARCHICAL = 0`` folds the de-rotation's constant coefficient
+bits, which the kept module ports held at tie cells. Yosys joins the scopes
+of a flat name with ``.``, so the floorplan and placement hooks that find
+instances by name (``scan_insert.tcl``, ``scan_order.tcl``, ``guides.tcl``,
+``macros.tcl``) and the placed report's groups take either separator. Flat
+synthesis also merges equal registers: the top holds 2,369 flip-flops
+against 2,433. Sign-off's ``equiv``, ``rtl``, ``gatesim`` and ``bench``
+checks passed on the flat netlist.
+
+Synthesis gave 21,328 cells against 26,278, and the placed top 23,159. Tie
+copies fell from 1,845 to 161 (the constant pins of the tiles and SRAMs
+remain), and the timing-driven placement buffers rose to 2,941.
+
+Hold margins
+------------
+
+A scan link is a scan flip-flop's ``SI`` driven, through buffers only, from
+the ``QN`` of another scan flip-flop on the same clock net. Both ends share
+the clock down to one leaf, so their skew is that leaf's wire alone.
+``flow/cpr_top/hold_margins.tcl`` repairs setup and every other path to 20
+ps with the links taken out of the hold repair, then the links to 10 ps,
+after the tree and again after global route, where the flow's own repair
+(which holds every path to one margin) is switched off. The routed repair
+rounds hold every path to 5 ps, below both margins.
+
+The 10 ps come from the routed 1.0 top, whose 1,748 links were held to 20
+ps. Read with the final extraction at FF, they kept at least 18.3 ps of hold
+in both modes, and 99% of them lost at most 9.1 ps from the tree's estimate
+to the extraction.
+
+After the tree, the same placement was repaired with the links at 10 ps and
+at 20 ps:
+
+==========================  ============  ============
+after the tree              links 10 ps   links 20 ps
+==========================  ============  ============
+scan links                  1,679         1,679
+hold buffers, other paths   1,654         1,654
+hold buffers on links       0             942
+setup, worst, SS            +0.1 ps       +0.1 ps
+hold, worst                 +14.1 ps      +20.0 ps
+==========================  ============  ============
+
+The links need no buffer at 10 ps, so no hold buffer moved onto a setup
+path, and setup is the same with either margin. The worst setup path after
+the tree in both runs runs from a delay SRAM's read port into the
+de-rotation (``u_delay_buffer.u_ram_north.u_macro/rdata_out[54]`` to
+``u_derotator.g_symbol[3].u_symbol.i_held_sum[7]``, -0.3 ps at SS with the
+tree's wire estimate). The SRAM's clock buffer still stands beside its leaf
+buffer 31 um away, and its clock pin reads 331 ps late against 250 ps early
+at the capture register. The first repair round moves that buffer to the
+SRAM's pins, and the routed top ends at +19.5 ps. The loss of 7.3 ps that
+the cut measured at 1.0 came with 86 link buffers at 10 ps on the
+hierarchical netlist; that case was not run again.
+
+Global route added 99 hold buffers (1.0: 256) and the repair rounds 3, so
+the final top holds 1,756 hold buffers against 2,816.
+
+Clock leaves
+------------
+
+The tree's wire estimate takes M5, while the leaves route on M2 and M3. On
+the top of 1.0 the east band's leaves of 60 registers routed 1,004 to
+1,689 ohm to their farthest register and read 36 to 50 ps at TT, and one
+of 30 registers within 13 um of its buffer routed 2,112 ohm and read 59.3
+ps, with 13.5 ps at the buffer's output. The tile's leaves of 30 registers
+routed at most 1,345 ohm (``make tile-clock-leaves``). ``post_cts.tcl`` now
+cuts every east band leaf into groups of at most 30 registers along the
+longer side of its box, and a copy of the leaf buffer drives each further
+group from the buffer's own input. The tree's 25 east band leaves of 47 to
+60 registers were cut in two, with 25 buffers.
+
+The routed split stays as a backstop on every clock net of the builder's.
+``scripts/clock_slews.tcl`` reads the route's extraction with the TT
+libraries alone, in a session of its own, and the first repair round splits
+each net with a register over 45 ps. On the route the worst register pin
+read 48.0 ps at TT (the two delay SRAMs' clock nets 119.3 and 77.2 ps, their
+buffers still beside the leaves), and three nets were split. The first
+round's extraction read 43.5 ps at worst.
+
+Results
+-------
+
+Sign-off figures of both tops (``signoff run``, the 1.1 top in
+``build/signoff/cpr_top``), and cells by class from ``make top-cells``:
+
+===================================  ================  ================
+figure                               1.0               1.1
+===================================  ================  ================
+setup, SS, func / shift              +19.0 / +311.1    +19.5 / +359.1
+hold, FF, func / shift               +10.0 / +10.0     +9.6 / +9.6
+clock-pin slew, TT (bar 60 ps)       59.3 ps           43.1 ps
+port-register skew, SS               15.4 ps           6.7 ps
+skew, SS / FF (bar 44 ps)            28.7 / 25.3 ps    26.7 / 23.2 ps
+mean insertion, SS / FF (bar 296)    272.3 / 196.0 ps  279.0 / 200.2 ps
+static drop, worst rail              1.80%             1.79%
+placed cells                         30,646            25,316
+cell area                            4,069.9 um2       3,246.7 um2
+hold buffers                         2,816             1,756
+clock cells                          298               320
+tie copies                           1,845             161
+wire length                          176,412 um        188,866 um
+power, sign-off's estimate, TT       108.78 mW         107.87 mW
+===================================  ================  ================
+
+The top gives 5,330 cells and 823 um2 of cell area back. Setup and hold
+moved by less than 1 ps. The mean insertion rose by 6.7 ps, because the cut
+east band leaves are driven from the leaf buffers' inputs and the regions
+were balanced to a later target (294.4 ps against 292.2 ps in the first
+repair round). The wire grew by 7%, mostly on M2 and M3; the cause was
+not traced.
+Flat timing of both netlists passed at SS and FF in both modes (setup +7 ps
+at SS, hold +10 ps at FF).
+
+Not checked
+-----------
+
+The 1.1 top was built once, and the link margin's effect on setup was
+compared after the tree only. The setup cost of the smaller east band
+leaves was not measured apart from flat synthesis. Power from gate-level
+activity is reported in ``runs/power.rst``.
