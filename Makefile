@@ -62,6 +62,7 @@ fourstate-fault:
 -include flow/top.mk
 -include flow/scan.mk
 -include flow/flat.mk
+-include flow/power.mk
 
 # Full sign-off from a clean checkout: every level to GDS, the command on each with the release bars (nothing may
 # stand open), then the project's own scripts.

@@ -56,6 +56,10 @@ module cpr_power_replay;
   wire [226:0] response = {out_valid, out_frame, out_soft, out_hard, out_phase, apb_prdata, apb_pready, apb_pslverr,
                            scan_out};
 
+  // The RTL ties scan_out low, and the netlists drive it from the last flip-flop of each scan chain.
+  bit skip_scan_out = 1'b0;
+  wire [226:0] compared_bits = skip_scan_out ? {{219{1'b1}}, 8'h00} : {227{1'b1}};
+
   string prefix;
   string dump;
   longint stop_at;
@@ -78,6 +82,9 @@ module cpr_power_replay;
     logic [189:0] value;
     compared = 0;
     mismatches = 0;
+    skip_scan_out = $test$plusargs("skip_scan_out");
+    if (skip_scan_out)
+      $display("POWER_REPLAY scan_out not compared");
     if (!$value$plusargs("record=%s", prefix))
       stop("no +record=PREFIX");
     else if (!$value$plusargs("dump=%s", dump))
@@ -122,7 +129,7 @@ module cpr_power_replay;
       stop($sformatf("response recorded at %0d ps, replayed at %0d ps", at, $time));
     else begin
       compared++;
-      if (response !== expected) begin
+      if ((response & compared_bits) !== (expected & compared_bits)) begin
         mismatches++;
         if (mismatches <= 5)
           $display("mismatch at %0d ps: recorded %h, replayed %h", at, expected, response);
