@@ -50,6 +50,15 @@ clock cells                          298               320
 power, sign-off's estimate, TT       108.78 mW         107.87 mW
 ===================================  ================  ================
 
+Power is now reported from the toggles of a gate-level simulation of the
+final netlists on the sustained workload (``make power-gate``,
+``runs/power.rst``). The block of 1.0 draws 115.0 mW at TT (3.68 W for 32
+instances) and that of 1.1 113.8 mW (3.64 W); 100.1 and 99.3 mW at SS. Over
+the whole run the flow agrees with sign-off's figure within 1.5%. The earlier
+figure of 321.0 mW propagated the registers' activity through the logic and
+is an upper estimate only. Glitches, measured on one tile with the layout's
+delays, would add about 22% to the tile.
+
 The top of 1.0 is run
 ``b714098595a6-54f336df7485-eco-56c9f55b5ceb-trim-e4f271c4171b`` and that
 of 1.1 run ``aa64209d0e29-49819e9ab570-eco-1981a1ed212e-trim-780351a1d438``,

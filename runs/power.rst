@@ -3,14 +3,16 @@ Power of both levels
 
 The block was measured on the routed netlists of release 1.0, tile run
 ``728921ea89ce`` and top run
-``b714098595a6-54f336df7485-eco-56c9f55b5ceb-trim-e4f271c4171b``, under the
+``b714098595a6-54f336df7485-eco-56c9f55b5ceb-trim-e4f271c4171b``, and on
+the top of release 1.1 with the same tile (section Release 1.1), under the
 bench's sustained ``workload`` traffic. Every net takes the toggles it makes
 in a gate-level simulation of the final netlists, and OpenSTA computes the
 power from those toggles on the final SPEF, one corner a session (TT at
 0.70 V and 25 °C, SS at 0.63 V and 100 °C). The requirements set no power
 limit, so the figures are an estimate and not a target.
 
-At TT the block draws 115.0 mW, and 32 instances 3.68 W.
+At TT the block of 1.0 draws 115.0 mW, and 32 instances 3.68 W; the block
+of 1.1 draws 113.8 mW, and 32 instances 3.64 W.
 
 Method
 ------
@@ -111,6 +113,42 @@ corner  block (mW)  tiles' share  32 instances (W)
 TT      115.0       68.4%         3.68
 SS      100.1       66.7%         3.20
 ======  ==========  ============  ================
+
+Release 1.1
+-----------
+
+The top of release 1.1 (run
+``aa64209d0e29-49819e9ab570-eco-1981a1ed212e-trim-780351a1d438``) with the
+tile of 1.0, by ``make power-gate`` on the current layouts (6.5 minutes). The
+replay reproduced all 4,982 recorded samples, and every session passed. The
+tile rows are those of 1.0, since the tile's layout is the same.
+
+======  ========  ==========  =========  ======  =====  ======
+corner  level     clock tree  registers  logic   SRAMs  total
+======  ========  ==========  =========  ======  =====  ======
+TT      top       5.44        5.26       8.10    16.29  35.20
+TT      8 tiles   12.83       20.03      45.78   none   78.64
+SS      top       5.35        4.36       6.57    16.19  32.54
+SS      8 tiles   12.86       16.63      37.21   none   66.71
+======  ========  ==========  =========  ======  =====  ======
+
+======  ==========  ============  ================
+corner  block (mW)  tiles' share  32 instances (W)
+======  ==========  ============  ================
+TT      113.8       69.1%         3.64
+SS      99.3        67.2%         3.18
+======  ==========  ============  ================
+
+The top's own cells draw 1.19 mW less than in 1.0 at TT: its logic 1.74 mW
+less and its registers 0.14 mW less, with 5,330 fewer cells, and its clock
+tree 0.63 mW more, with 22 more clock cells. The two were not separated
+further. Over the whole run the block reads 109.46 mW with the SRAM
+allowance, against sign-off's 107.87 mW (1.5%), and the top's cells 17.00
+mW against 17.07 mW. ``make power-gate-glitch`` and ``make power-gate-fault`` ran on the
+current layouts with the results of 1.0 (the same tile, the same glitch
+ratio, every fault caught). The decap bound of ``make power-gate-fill`` is
+0.42 mW at TT and 3.66 mW at SS for the block, with 63,213 decaps at the
+top.
 
 Sign-off's figure
 -----------------

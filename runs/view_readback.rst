@@ -200,6 +200,25 @@ and ``VIEW_IDEAL_INPUTS``, the tile's fast view came out equal to the one
 written from ``constraints/cpr_tile_views.sdc`` except for the ``scan_en``
 arcs, which the functional constraints hold at 0.
 
+Release 1.1
+-----------
+
+The views of the 1.1 top (run
+``aa64209d0e29-49819e9ab570-eco-1981a1ed212e-trim-780351a1d438``) and of
+the tile of 1.0, written by ``make top-views`` and ``make tile-views`` with
+the clock tree paths of ``runs/view_clock_paths.rst``, read back with
+``VIEW READBACK PASS`` on both levels and 46 groups. The largest remainder
+of a group compared on both sides is 6.3 ps (the top's ``scan_out`` at
+setup). The hold rows of the top's ``out``, ``apb_out`` and ``scan_out`` and
+of the tile's ``res_metric`` and ``res_phase`` are apart on the optimistic
+side only (135.1, 25.6, 9.3, 5.6 and 5.4 ps). The three planted faults were
+caught::
+
+    VIEW_GROUP cpr_top slow setup out: DISAGREE layout 78.7 view 63.4 ps, apart by 15.2 ps
+    VIEW FAULT driving cells in the top's views: caught
+    VIEW_GROUP cpr_top slow setup out: DISAGREE layout 78.7 view -46.0 ps, apart by 124.7 ps
+    VIEW_GROUP cpr_tile slow setup res_metric: DISAGREE layout 648.1 to 654.7 view 600.4 ps, apart by 47.7 ps
+
 Not checked
 -----------
 
@@ -209,6 +228,6 @@ Not checked
   shows.
 - A harness of the tile under its own budgets. The tile is read at the top
   only.
-- The top's view gives a shortest clock tree path on ``clk`` (241.0 ps at
-  SS) above its longest (166.6 ps), as ``write_timing_model`` wrote them; the
-  cause was not traced.
+- The clock tree paths of the views. An ideal clock removes them from the
+  clock-to-output arcs, so the read-back cannot see them; their cause and
+  correction are in ``runs/view_clock_paths.rst``.

@@ -120,7 +120,7 @@ section Release 1.1). Its state:
 | criterion | state | run |
 |---|---|---|
 | the top of 1.1 and the tile of 1.0 signed off with `--release` on one commit, pending list empty | top SIGNOFF PASS in the working build (30 checks, recorded); `--release` on both levels runs in `make signoff` | `runs/top_recovery.rst` |
-| power of 1.0 and 1.1 from gate-level activity | see `runs/power.rst` | `runs/power.rst` |
+| power of 1.0 and 1.1 from gate-level activity | block 115.0 mW (1.0) and 113.8 mW (1.1) at TT under the sustained workload, 3.68 and 3.64 W for 32 instances, every net annotated; over the whole run within 1.5% of sign-off's figure | `make power-gate`, `runs/power.rst` |
 | the top's own cells and hold buffers recovered | 25,316 placed cells against 30,646, hold buffers 1,756 against 2,816, tie copies 161 against 1,845 | `make top-cells`, `runs/top_recovery.rst` |
 | worst clock pin well below 60 ps at TT | 43.1 ps (1.0: 59.3 ps) | top sign-off |
 | `make signoff` from a clean checkout of the release commit | not yet run | |
@@ -151,7 +151,7 @@ criteria and their runs:
 | shadow bank rewritten at full rate while all eight ports read, the swap on the marker, bit-exact | the bench's `bankswap` run passes in sign-off on both levels; the full-rate writes, the read ports and the swap edge are asserted in every tile by `make bench-tiles` (CI) | `runs/bench_regress.rst` |
 | eight symbols per cycle, exactly 28 cycles, over at least 1,000,000 symbols | `make regress` in the clean checkout of `8123937`: 262,144 blocks (2,097,152 symbols) over eight seeds, bit-exact, 8.0 symbols per cycle, 28 and 28 cycles | `runs/bench_regress.rst`, `runs/index.rst` |
 | views written and read back | `VIEW READBACK PASS` on both levels on the final layouts, largest remainder 6.2 ps against 10 ps, with the top's views written without the clock port's driving cell (commit `8123937`; the views before it counted that cell into every arc, 15.5 ps on `clk` at SS) and the read-back's clock ports undriven on both sides | `runs/view_readback.rst` |
-| integration notes and power | `doc/integration.rst` with its tables regenerated from the final runs (`make integration-tables`); `runs/power.rst` on the final layouts (block 321.0 mW at TT under the workload, 10.27 W for 32 instances) | `doc/integration_tables.rst`, `runs/power.rst` |
+| integration notes and power | `doc/integration.rst` with its tables regenerated from the final runs (`make integration-tables`); `runs/power.rst` on the final layouts (at the release, 321.0 mW at TT from propagated activity, an upper estimate; from gate-level activity 115.0 mW) | `doc/integration_tables.rst`, `runs/power.rst` |
 | `make signoff` from a clean checkout of the release commit | commit `8123937`: exit status 0 in 171 minutes, both layouts at their recorded digests, integration tables equal to those committed | `runs/index.rst` |
 
 ## Targets and results
@@ -228,8 +228,12 @@ with `--release` on each and then the project's own scripts: target checks, the 
 latency by region, the layout digests against `runs/layout_digests.txt`, the
 hand-off views with their scan chain files, the integration tables, the long
 regression, the four-state reset check, scan shift simulation on both final
-netlists and flat timing. `make power` and `make views-readback` report the
-power and read the views back (`runs/power.rst`, `runs/view_readback.rst`).
+netlists and flat timing. `make power-gate` reports the workload power from the
+toggles of a gate-level simulation of the final netlists, at TT and SS
+(`runs/power.rst`; `make power-gate-fault` plants its faults), and `make
+views-readback` reads the views back (`runs/view_readback.rst`). `make power`
+keeps the earlier estimate that propagates the registers' activity through
+the logic, an upper bound.
 `make tile-cells` and `make top-cells` count each level's cells by class and
 stage, and `make tile-clock-leaves` reads the tile's routed clock leaves
 (length by layer, resistance to the farthest register). `make cases` regenerates `tests/cases` from `model/gen_cases.py`.
