@@ -69,6 +69,11 @@ cpr_top     b714098595a6-54f336df7485  global route       +1.2       0          
 cpr_top     b714098595a6-54f336df7485  final              +28.7      0           +8.6      0         n/a    30,579    `cpr_clock_slvt.rst`_
 cpr_top     a8270a7a-trim-00ced369e1   rounds, clocks     +12.9      0           +12.7     0         0      30,644    `cpr_clock_slvt.rst`_
 cpr_top     56c9f55b-trim-e4f271c417   rounds, final      +19.0      0           +10.0     0         0      30,646    `cpr_clock_slvt.rst`_
+cpr_top     aa64209d0e29               placement, repair  +9.7       0           -7.6      0         n/a    23,159    `top_recovery.rst`_
+cpr_top     aa64209d0e29-49819e9ab570  clock tree         -0.3       -0.9        +14.0     n/a       n/a    25,101    `top_recovery.rst`_
+cpr_top     aa64209d0e29-49819e9ab570  global route       -0.4       -0.4        +10.5     0         n/a    25,283    `top_recovery.rst`_
+cpr_top     aa64209d0e29-49819e9ab570  final              +11.2      0           +9.1      0         n/a    25,283    `top_recovery.rst`_
+cpr_top     1981a1ed-trim-780351a1d4   rounds, final      +19.5      0           +9.6      0         0      25,316    `top_recovery.rst`_
 ==========  =========================  =================  =========  ==========  ========  ========  =====  ========  ======================
 
 The top's overflow is the count of overflowing global-route cells in a trial
@@ -96,7 +101,9 @@ tile ``728921ea89ce`` and top ``b714098595a6`` on are the SLVT trees; the top's 
 route ``b714098595a6-54f336df7485`` (in full ``...-eco-a8270a7abc26-trim-00ced369e18d``, built in the
 clean checkout of ``38a1cfc``, whose sign-off failed clock slew on two registers, and
 ``...-eco-56c9f55b5ceb-trim-e4f271c4171b``, the final top), with sign-off's setup at SS and hold at FF. Their
-cell counts are those of ``make top-cells``.
+cell counts are those of ``make top-cells``. The rows of top ``aa64209d0e29`` on are the top of release 1.1 (flat
+synthesis, scan links held to 10 ps), with the flow's own report of each stage and sign-off's figures on the
+final row of its rounds (in full ``aa64209d0e29-49819e9ab570-eco-1981a1ed212e-trim-780351a1d438``).
 
 .. _tile_trial.rst: tile_trial.rst
 .. _cpr_tile_outline.rst: cpr_tile_outline.rst
@@ -108,6 +115,7 @@ cell counts are those of ``make top-cells``.
 .. _cpr_top_route.rst: cpr_top_route.rst
 .. _cpr_top_grid.rst: cpr_top_grid.rst
 .. _cpr_top_clock.rst: cpr_top_clock.rst
+.. _top_recovery.rst: top_recovery.rst
 
 Release 1.0 against the limits of 1.1
 -------------------------------------
