@@ -122,7 +122,11 @@ power, sign-off's estimate, TT       108.78 mW         107.87 mW
 ===================================  ================  ================
 
 The top gives 5,330 cells and 823 um2 of cell area back. Setup and hold
-moved by less than 1 ps. The mean insertion rose by 6.7 ps, because the cut
+moved by less than 1 ps. The worst hold path at FF is now a scan link, the
+``QN`` of ``u_map_slicer.soft_out[25]`` to the ``SI`` of
+``u_output_reg.soft_q[28]`` without a buffer, both on
+``clkbuf_leaf_7_clk_tap_east_middle_net``, at +9.6 ps against its margin of
+10 ps. The mean insertion rose by 6.7 ps, because the cut
 east band leaves are driven from the leaf buffers' inputs and the regions
 were balanced to a later target (294.4 ps against 292.2 ps in the first
 repair round). The wire grew by 7%, mostly on M2 and M3; the cause was
