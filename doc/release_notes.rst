@@ -75,6 +75,14 @@ What stays open in 1.1:
 * The setup cost of the smaller leaves was not measured apart from flat
   synthesis.
 
+Checks not run for 1.1:
+
+* The setup cost of the cut east band leaves, apart from flat synthesis.
+* The view read-back's shift mode, hold at SS, setup at FF and typical
+  views, as in 1.0.
+* DRC on every window; sign-off judges its sample, as in 1.0.
+* Glitch power on the top's own logic; it was measured on one tile.
+
 Release 1.0
 -----------
 
