@@ -471,41 +471,6 @@ digest-fault: $(TILE_RESULTS)/6_final.odb
 		echo "FAULT MISSED layout_digest: a tile with a moved cell passed"; exit 1; \
 	else echo "fault caught layout_digest: $$(grep FAIL $(TILE_WORK)/faults/digest/check.log)"; fi
 
-# power of each level at TT and SS, from the bench's sustained workload and vectorless, one corner a session
-.PHONY: power power-faults
-
-POWER_WORK = build/power
-POWER_CORNERS = TT SS
-POWER_TILE_SCOPES = u_tile_0 u_tile_1 u_tile_2 u_tile_3 u_tile_4 u_tile_5 u_tile_6 u_tile_7
-POWER_SRAM_LIBS = $(FLOW_HOME)/platforms/asap7/lib/NLDM/fakeregfile_64x64.lib \
-	$(FLOW_HOME)/platforms/asap7/lib/NLDM/fakeram7_256x32.lib
-power_top = FLOW_HOME=$(FLOW_HOME) POWER_LEVEL=cpr_top POWER_VARS=$(TOP_ROUTE_OBJECTS)/vars.tcl \
-	POWER_ODB=$(TOP_FINAL_RESULTS)/6_final.odb POWER_SPEF=$(TOP_FINAL_RESULTS)/6_final.spef \
-	POWER_SDC=constraints/cpr_top_func.sdc POWER_WORK=$(POWER_WORK)/views_$(1) POWER_CORNER=$(1) \
-	POWER_EXTRA_LIBS="$(POWER_SRAM_LIBS) $(TOP_TILE_VIEWS)/cpr_tile_$(if $(filter SS,$(1)),slow,typical).lib"
-power_tile = FLOW_HOME=$(FLOW_HOME) POWER_LEVEL=cpr_tile POWER_VARS=$(TILE_OBJECTS)/vars.tcl \
-	POWER_ODB=$(TILE_RESULTS)/6_final.odb POWER_SPEF=$(TILE_RESULTS)/6_final.spef \
-	POWER_SDC=constraints/cpr_tile_func.sdc POWER_CORNER=$(1)
-
-# Every session runs, and the target fails at the end if one did.
-power:
-	scripts/power_activity.sh --work $(POWER_WORK)/activity
-	@status=0; for corner in $(POWER_CORNERS); do \
-		$(call power_top,$$corner) POWER_ACTIVITY=$(POWER_WORK)/activity/activity.txt POWER_SCOPES=. \
-		$(OPENROAD) -no_splash -threads 1 -exit scripts/power_report.tcl > $(POWER_WORK)/top_$$corner.log 2>&1 \
-		|| { grep '^POWER FAIL' $(POWER_WORK)/top_$$corner.log; status=1; }; \
-		$(call power_tile,$$corner) POWER_ACTIVITY=$(POWER_WORK)/activity/activity.txt \
-		POWER_SCOPES="$(POWER_TILE_SCOPES)" \
-		$(OPENROAD) -no_splash -threads 1 -exit scripts/power_report.tcl > $(POWER_WORK)/tile_$$corner.log 2>&1 \
-		|| { grep '^POWER FAIL' $(POWER_WORK)/tile_$$corner.log; status=1; }; \
-	done; \
-	$(PYTHON) scripts/power_summary.py --work $(POWER_WORK) --corners "$(POWER_CORNERS)" || status=1; \
-	exit $$status
-
-# a changed output record must fail the replay, and activity with changed register names the report
-power-faults:
-	scripts/power_fault.sh --activity $(POWER_WORK)/activity --work $(POWER_WORK)/fault -- $(call power_tile,TT)
-
 # the hand-off views read back against the layouts, setup at SS and hold at FF
 .PHONY: views-readback views-readback-faults
 

@@ -290,12 +290,14 @@ minutes side by side.
 Propagated activity, an upper estimate
 --------------------------------------
 
-``make power`` takes the activity of the RTL's registers, ports and macro
-pins and lets OpenSTA propagate it through the logic, as if each gate's
+Release 1.0 reported power from the activity of the RTL's registers, ports
+and macro pins, which OpenSTA propagated through the logic as if each gate's
 inputs were independent. In the Booth multipliers and carry-save trees the
-densities add up where the real signals are correlated, so the logic reads
-about six times too high. Its figures on the same layouts and window are an
-upper estimate only.
+densities add up where the real signals are correlated, so the logic read
+about six times too high. Its figures on the 1.0 layouts and the same window,
+made by ``make power`` at commit ``6746f4f``, are an upper estimate only.
+That target and its scripts were retired after that commit, since the
+gate-level flow replaces them.
 
 ======  ==========  ================
 corner  block (mW)  32 instances (W)

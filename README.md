@@ -231,9 +231,8 @@ regression, the four-state reset check, scan shift simulation on both final
 netlists and flat timing. `make power-gate` reports the workload power from the
 toggles of a gate-level simulation of the final netlists, at TT and SS
 (`runs/power.rst`; `make power-gate-fault` plants its faults), and `make
-views-readback` reads the views back (`runs/view_readback.rst`). `make power`
-keeps the earlier estimate that propagates the registers' activity through
-the logic, an upper bound.
+views-readback` reads the views back (`runs/view_readback.rst`). The earlier power estimate from propagated
+activity is retired (`runs/power.rst`).
 `make tile-cells` and `make top-cells` count each level's cells by class and
 stage, and `make tile-clock-leaves` reads the tile's routed clock leaves
 (length by layer, resistance to the farthest register). `make cases` regenerates `tests/cases` from `model/gen_cases.py`.
