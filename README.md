@@ -43,7 +43,9 @@ unchanged.
 
 In the working build the top of 1.1, run
 `aa64209d0e29-49819e9ab570-eco-1981a1ed212e-trim-780351a1d438`, gives
-SIGNOFF PASS (30 checks, figures recorded in `runs/signoff.csv`), with setup
+SIGNOFF PASS with `signoff run --release` (30 checks,
+`build/signoff/cpr_top.release`, figures recorded in `runs/signoff.csv`
+with `--record`), with setup
 +19.5 ps at SS, hold +9.6 ps at FF in both modes, 43.1 ps of clock-pin slew
 at TT, skew 26.7 / 23.2 ps at SS / FF and a mean insertion of 279.0 ps at
 SS. It places 25,316 cells against 30,646 in 1.0, with 1,756 hold buffers
@@ -119,11 +121,11 @@ section Release 1.1). Its state:
 
 | criterion | state | run |
 |---|---|---|
-| the top of 1.1 and the tile of 1.0 signed off with `--release` on one commit, pending list empty | top SIGNOFF PASS in the working build (30 checks, recorded); `--release` on both levels runs in `make signoff` | `runs/top_recovery.rst` |
+| the top of 1.1 and the tile of 1.0 signed off with `--release` on one commit, pending list empty | top SIGNOFF PASS with `--release` in the working build (30 checks); the tile of 1.0 SIGNOFF PASS with `--release` against the limits of 1.1 (28 checks); `signoff/pending` empty | `build/signoff/cpr_top.release`, `runs/index.rst` |
 | power of 1.0 and 1.1 from gate-level activity | block 115.0 mW (1.0) and 113.8 mW (1.1) at TT under the sustained workload, 3.68 and 3.64 W for 32 instances, every net annotated; over the whole run within 1.5% of sign-off's figure | `make power-gate`, `runs/power.rst` |
 | the top's own cells and hold buffers recovered | 25,316 placed cells against 30,646, hold buffers 1,756 against 2,816, tie copies 161 against 1,845 | `make top-cells`, `runs/top_recovery.rst` |
 | worst clock pin well below 60 ps at TT | 43.1 ps (1.0: 59.3 ps) | top sign-off |
-| `make signoff` from a clean checkout of the release commit | not yet run | |
+| `make signoff` from a clean checkout of the release commit | running on commit `d4d8879` | |
 
 Release 1.0 stays buildable. Check out commit `8123937`, copy the locked
 limit files of 1.1 over it (`git show main:signoff/cpr_tile.limits.toml >
