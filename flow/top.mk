@@ -263,7 +263,7 @@ TOP_FINAL_RESULTS = $(TOP_TRIM_RESULTS)
 # a round: $(1) its key, $(2) its folder, $(3) the input folder, $(4) the input database, $(5) the balance
 # (the input folder's 6_final.odb comes with its 6_1_fill.odb)
 define top_eco_round
-$(2)/6_1_fill.odb: $(3)/6_final.odb
+$(2)/6_1_fill.odb: $(3)/6_final.odb | $(TOP_ROUTE_OBJECTS)/vars.tcl
 	mkdir -p $$(@D) $(TOP_WORK)/logs/asap7/cpr_top/$(1) $(TOP_WORK)/reports/asap7/cpr_top/$(1)
 	cp $(3)/1_synth.sdc $(3)/5_route.sdc $(3)/6_1_fill.sdc $$(@D)/
 	FLOW_HOME=$(FLOW_HOME) SLEW_VARS=$(TOP_ROUTE_OBJECTS)/vars.tcl SLEW_ODB=$(3)/$(4) SLEW_SPEF=$(3)/6_final.spef \
