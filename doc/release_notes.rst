@@ -67,7 +67,21 @@ both read by ``signoff run``. Flat timing of both netlists passed on the
 and the scan shift simulation of its netlist shifted all 8 chains
 (``SCAN PASS`` in 1,087 s).
 
+A ``make signoff`` from a clean checkout of commit ``d4d8879`` into an
+empty ``build/`` rebuilt the tile and the top's route to those of the
+working build, then stopped at the first repair round, whose clock slew
+session read flow variables that no rule built. Commit ``b400dd8`` adds that
+prerequisite. Checked out in the same clone and run over its ``build/``, its
+``make signoff`` ended with exit status 0: both layouts at their recorded
+digests, SIGNOFF PASS with ``--release`` on the tile (28 checks) and the top
+(30 checks), the integration tables equal to those committed, and the
+regression, four-state check, scan shift of both netlists and flat timing
+passed (``runs/index.rst``, section "Clean-checkout rebuild of 1.1").
+
 What stays open in 1.1:
+
+* A ``make signoff`` of the release commit into an empty ``build/``, so
+  release 1.1 is not declared.
 
 * The mean insertion rose by 6.7 ps with the cut leaves, and the wire length
   by 7%, whose cause was not traced.

@@ -138,6 +138,50 @@ The first attempt compared the checkout against an older copy of the locked
 files and failed ``lock`` on both limit files; it was run again once that
 copy matched the current lock. The other figures equal those of 1.0.
 
+Clean-checkout rebuild of 1.1
+-----------------------------
+
+``make signoff`` ran from a clean checkout of commit ``d4d8879`` into an
+empty ``build/`` with an empty ``HOME`` from 00:59 UTC. The tile rebuilt to
+run ``728921ea89ce`` (digest ``ff369574e7120683``) and gave SIGNOFF PASS
+under ``--release`` (28 checks), and the top's placement and route rebuilt
+to those of the working build (the route's DEF digest ``f0d327b3d2547149``
+in both). The first repair round then stopped: its clock slew session reads
+the route's flow variables, which no rule of the rounds built in an empty
+``build/`` (the working build had them from ``make top-report-route``).
+Every step that needs the final top failed after it. The regression, the
+four-state check and the tile's scan shift passed, and the run ended at
+02:10 UTC with exit status 2.
+
+Commit ``b400dd8`` makes those variables an order-only prerequisite of each
+round. It was checked out in the same clone, and ``make signoff`` ran again
+from 02:14 UTC over that clone's ``build/``, which had begun empty under
+``d4d8879``. No input of either layout differs between the two commits.
+It ended at 03:54 UTC with exit status 0 after 99 minutes, and every step passed:
+
+* ``tile-signoff``: SIGNOFF PASS under ``--release``, 28 checks (setup
+  +7.4 ps at SS, hold +15.8 ps at FF, 8.50 mW); ``tile-final-check`` held
+  every target (58.0%, mean insertion 148.4 ps at SS, skew 15.4 / 13.8 ps)
+  and ``tile-digest`` found ``ff369574e7120683``.
+* ``top-signoff``: both repair rounds rebuilt run
+  ``aa64209d0e29-49819e9ab570-eco-1981a1ed212e-trim-780351a1d438``, whose
+  ``signoff run --release`` gave SIGNOFF PASS with 30 checks (setup +19.5 ps
+  at SS, hold +9.6 ps at FF, 107.87 mW); ``top-final-check`` held every
+  target (25,316 cells, mean insertion 279.0 ps at SS and 200.2 ps at FF,
+  skew 26.7 / 23.2 ps), and ``top-digest`` found ``a76c5231c77b80c7``.
+* ``top-views`` and ``integration-tables``: the regenerated
+  ``doc/integration_tables.rst`` equals the committed one.
+* ``regress``: 262,144 blocks (2,097,152 symbols) over seeds 1 to 8, 8.000
+  symbols per cycle, latency 28 to 28; ``fourstate`` and ``scan-tile``
+  passed.
+* ``scan-top``: SCAN PASS on 8 chains of the final top's netlist (2,936 shift cycles, 1,007 s).
+* ``flat-timing``: FLAT PASS at SS and FF in both modes (setup +7 ps at SS, hold +10 ps at FF).
+* The planted faults of ``digest-fault``, ``integration-faults`` and
+  ``top-clock-regions`` were caught.
+
+A ``make signoff`` of ``b400dd8`` into an empty ``build/`` was not run. The
+log is not committed; the lines above are read from it.
+
 Clean-checkout rebuild
 ----------------------
 

@@ -117,7 +117,9 @@ Known weaknesses:
 ## Release
 
 Release 1.1 is prepared on the current commits (`doc/release_notes.rst`,
-section Release 1.1). Its state:
+section Release 1.1) and not declared, since its `make signoff` from a clean
+checkout into an empty `build/` has not run to the end on one commit. Its
+state:
 
 | criterion | state | run |
 |---|---|---|
@@ -125,7 +127,7 @@ section Release 1.1). Its state:
 | power of 1.0 and 1.1 from gate-level activity | block 115.0 mW (1.0) and 113.8 mW (1.1) at TT under the sustained workload, 3.68 and 3.64 W for 32 instances, every net annotated; over the whole run within 1.5% of sign-off's figure | `make power-gate`, `runs/power.rst` |
 | the top's own cells and hold buffers recovered | 25,316 placed cells against 30,646, hold buffers 1,756 against 2,816, tie copies 161 against 1,845 | `make top-cells`, `runs/top_recovery.rst` |
 | worst clock pin well below 60 ps at TT | 43.1 ps (1.0: 59.3 ps) | top sign-off |
-| `make signoff` from a clean checkout of the release commit | running on commit `d4d8879` | |
+| `make signoff` from a clean checkout of the release commit | open. The clean checkout of `d4d8879` into an empty `build/` with an empty `HOME` rebuilt the tile and the top's route, then stopped at the first repair round (a missing prerequisite, fixed in `b400dd8`). `b400dd8`, checked out in that clone and run over its `build/`, ended with exit status 0: both layouts at their recorded digests, SIGNOFF PASS with `--release` on both levels, the tables equal to those committed, and every other step passed. A run of `b400dd8` into an empty `build/` was not made | `runs/index.rst`, section "Clean-checkout rebuild of 1.1" |
 
 Release 1.0 stays buildable. Check out commit `8123937`, copy the locked
 limit files of 1.1 over it (`git show main:signoff/cpr_tile.limits.toml >
