@@ -83,8 +83,15 @@ What stays open in 1.1:
 * A ``make signoff`` of the release commit into an empty ``build/``, so
   release 1.1 is not declared.
 
-* The mean insertion rose by 6.7 ps with the cut leaves, and the wire length
-  by 7%, whose cause was not traced.
+* The mean insertion rose by 6.7 ps with the cut leaves.
+* The wire length rose by 7%, because global placement's routability mode
+  inflated the flat netlist's cells by 41%. Without it, global route came
+  out 6.7% shorter with a ``scan_en`` path 30.7 ps short of its crossing
+  bound, which a later release must buffer (``runs/top_recovery.rst``).
+* The tile leaf that read 65 ps once routed was first said to have read 23
+  ps at global route. The flow's global-route estimate reads 71.8 ps there,
+  and 22.6 ps is the placement estimate on which the tree is built
+  (``runs/cpr_clock_slvt.rst``).
 * The tile's measured cuts wait for a derivative with a new outline.
 * The setup cost of the smaller leaves was not measured apart from flat
   synthesis.

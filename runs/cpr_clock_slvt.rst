@@ -95,9 +95,10 @@ registers within 60 um, as before), failed sign-off's ``clocks`` check::
 The leaf ``clknet_leaf_25_clk_regs`` drives 40 registers over 15 by 12 um
 from a BUFx24 at 14.9 ps of output slew, and its far registers, the search
 data's pin registers along the south edge, read 21 ps of wire delay and 65 ps
-of slew after routing, against 23 ps at global route. The leaf of the same
-registers on the signed-off tile read 28 to 32 ps. Leaves of 30 registers
-within 40 um were taken instead.
+of slew after routing. The leaves of the same registers on the signed-off
+tile read 28 to 32 ps. Leaves of 30 registers within 40 um were taken
+instead. This record first gave 23 ps of slew at global route for that leaf,
+a figure that the trace below does not bear out.
 
 ``make tile-clock-leaves`` (``scripts/report_leaf_wires.tcl`` on the routed
 database, ``scripts/spef_leaf_resistance.py`` on the final SPEF) later read
@@ -114,8 +115,44 @@ out to the search data's pin registers. The flow's clock wire estimate
 (``flow/common/wire_rc.tcl``, M5 resistance for every clock net) does not
 hold for these leaves, and its comment, which says that the tree is routed
 from M4 up and mostly on M5, is not true of the tile's leaves; the top's
-clock wires were not read this way. Why global route read 23 ps on the same
-leaf was not traced.
+clock wires were not read this way.
+
+The leaf was read again under each of the flow's estimates
+(``scripts/leaf/leaf_figures.sh`` and ``scripts/leaf/leaf_checks.sh``, on
+the databases of ``ad25302825ba`` in the build of a checkout of ``d12fd1d``
+and of ``728921ea89ce``). The flow's own global-route estimate
+(``estimate_parasitics -global_routing`` after ``flow/common/wire_rc.tcl``),
+reproduced on ``5_1_grt.odb``, gives 71.8 ps of slew at TT on
+``srch_data_q[23]/CLK``, more than the 65.1 ps of the routed extraction, so
+global route did not read 23 ps there. The reproduction matches the flow's
+``5_global_route.rpt`` on the neighbouring leaf at FF (38.51 ps), and the
+routed reading matches sign-off's 65.148 ps. The global-route estimate
+counts every via at 17.2 ohm, and the clock wire setting does not reach it
+(the platform's RC alone gives the same figures). Its guides take the same
+43 um path as the routed wire. Two figures do come to about 23 ps: the wire
+delay at global route (23.3 ps) and the slew under the placement estimate
+with the M5 clock wire (22.6 ps), which the tree builder works from. The
+record does not say which of them the first figure was.
+
+==========================  ============  ==========  ========
+``srch_data_q[23]``, TT     global route  placement   routed
+==========================  ============  ==========  ========
+slew                        71.8 ps       22.6 ps     65.1 ps
+wire delay                  23.3 ps       2.6 ps      21.1 ps
+ohm from the buffer         2,129         398         2,067
+of which vias               344           0           700
+wire capacitance            11.7 fF       10.0 fF     9.0 fF
+==========================  ============  ==========  ========
+
+The routed wire reaches a register about 10 um from the buffer by 20.3 um
+of M2 and 22.5 um of M3 with 38 vias between them. With the via
+resistance set to zero the routed leaf would read 46.0 ps. The estimate
+that misses is the placement one (398 ohm, no vias, the M5 wire value),
+on which the tree is built. On ``728921ea89ce`` the same register hangs on
+``clknet_leaf_35_clk_regs`` of 30 registers and reads 20.2, 18.4 and 18.1
+ps under the three (502 ohm routed). The comment in
+``flow/cpr_tile/config.mk`` that repeats the 23 ps is kept, since that
+file is an input of the tile's build, which stays that of 1.0.
 Run ``728921ea89ce`` then gave SIGNOFF PASS on every check but ``record``,
 whose power figure (8.50 mW against 8.07 mW recorded) was renewed with
 ``--record``:

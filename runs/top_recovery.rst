@@ -129,10 +129,72 @@ moved by less than 1 ps. The worst hold path at FF is now a scan link, the
 10 ps. The mean insertion rose by 6.7 ps, because the cut
 east band leaves are driven from the leaf buffers' inputs and the regions
 were balanced to a later target (294.4 ps against 292.2 ps in the first
-repair round). The wire grew by 7%, mostly on M2 and M3; the cause was
-not traced.
+repair round). The wire grew by 7%, mostly on M2 and M3, for the reason
+given in the next section.
 Flat timing of both netlists passed at SS and FF in both modes (setup +7 ps
 at SS, hold +10 ps at FF).
+
+Wire
+----
+
+``scripts/wire/compare_runs.sh`` reads every net of both tops at global
+placement, placement, the tree, global route and the final layout, and
+sorts them by class and by the first cell behind their buffers:
+
+==========  ========  ========  ========
+layer       1.0       1.1       change
+==========  ========  ========  ========
+M2          68,469    74,947    +6,478
+M3          60,989    68,198    +7,208
+M4          35,459    34,337    -1,122
+M5 to M7    11,495    11,384    -111
+total       176,412   188,866   +12,454
+==========  ========  ========  ========
+
+The growth is already there after global placement (half-perimeter wire
+146,800 against 157,711 um), and it is not in the scan chains, the hold
+buffers or the tie cells. The scan part of the link nets is shorter
+(9,303 against 10,887 um routed), the hold buffers' nets lost 279 um and
+the tie cells 1,714 um. The logic grew by about 10,000 um, the trees of
+the 14 coefficient registers ``u_derot_coef.cosine[*]`` and ``sine[*]``
+by 5,977 um (4,919 loads against 3,712 behind their buffers), and the east
+band's nets by 15,110 um.
+
+The cause is global placement's routability mode. On the flat netlist its
+first congestion estimate reads higher, and it inflates the cells by 41%
+where 1.0 had 2.5%, so the east band's logic is spread thinner::
+
+   1.0  [INFO GPL-0047] Routability iteration weighted routing congestion: 1.1245
+        [INFO GPL-0051] Inflated area:                  98.636 um^2 (+2.53%)
+        [INFO GPL-1014] Final placement area: 4131.18 (+4.95%)
+   1.1  [INFO GPL-0047] Routability iteration weighted routing congestion: 1.3532
+        [INFO GPL-0051] Inflated area:                1247.696 um^2 (+41.01%)
+        [INFO GPL-1014] Final placement area: 4589.58 (+52.11%)
+
+Global placement of both tops again from their ``3_2_place_iop.odb`` with
+the route's flow variables (``scripts/wire/placement_trial.sh``, compared
+by ``scripts/wire/hpwl_classes.py``) gives, with routability off:
+
+================================  ========  ========
+after global placement, um        1.0       1.1
+================================  ========  ========
+routability on (the flow's)       146,800   157,711
+routability off                   145,782   144,754
+coefficient register trees, off   4,812     5,786
+================================  ========  ========
+
+The 1.1 top was then placed with ``GPL_ROUTABILITY_DRIVEN = 0`` added to
+``flow/cpr_top/layout.mk`` in a scratch checkout, through the tree and
+global route (placement ``30b8230df0be``, 4 threads). Global route ended
+without overflow at 212,593 um against 227,919 um, with M2 at 18.5% against
+20.2% of its resources. On the route's report the clock's paths read -0.3
+ps at SS (the flow's top: -0.4 ps), but ``scan_en`` to
+``u_apb_slave.u_open_sync.sync_stage_1``, a path under the 888 ps crossing
+bound across the die from the port in the south edge, read -30.7 ps at SS
+against +3.7 ps. That is below the floor of
+-10 ps at which detailed routing starts, so the placement was not taken
+further, and the 7% stays in 1.1. The measured gain is left for a later
+release, with that path to be buffered first.
 
 Not checked
 -----------

@@ -58,6 +58,32 @@ def resolve(names, pin):
     return names.get(inst, inst) + ':' + term
 
 
+# resistance from the driver to every node of one net
+def sink_distances(name, net):
+    graph = collections.defaultdict(list)
+    for a, b, ohm in net['res']:
+        graph[a].append((b, ohm))
+        graph[b].append((a, ohm))
+    drivers = [pin for pin, direction in net['conn'] if direction == 'O']
+    sinks = [pin for pin, direction in net['conn'] if direction == 'I']
+    if len(drivers) != 1 or not sinks:
+        raise ValueError(f'{name} has {len(drivers)} drivers and {len(sinks)} sinks')
+    distance = {drivers[0]: 0.0}
+    queue = [(0.0, drivers[0])]
+    while queue:
+        ohm, node = heapq.heappop(queue)
+        if ohm > distance[node]:
+            continue
+        for other, step in graph[node]:
+            if ohm + step < distance.get(other, float('inf')):
+                distance[other] = ohm + step
+                heapq.heappush(queue, (ohm + step, other))
+    missing = [pin for pin in sinks if pin not in distance]
+    if missing:
+        raise ValueError(f'{name}: {len(missing)} sinks not reached, {missing[0]}')
+    return sinks, distance
+
+
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument('--spef', required=True)
@@ -71,27 +97,10 @@ def main():
         sys.exit(f'FAIL spef_leaf_resistance: no net of {args.spef} matches {args.nets}')
     rows = []
     for name, net in nets.items():
-        graph = collections.defaultdict(list)
-        for a, b, ohm in net['res']:
-            graph[a].append((b, ohm))
-            graph[b].append((a, ohm))
-        drivers = [pin for pin, direction in net['conn'] if direction == 'O']
-        sinks = [pin for pin, direction in net['conn'] if direction == 'I']
-        if len(drivers) != 1 or not sinks:
-            sys.exit(f'FAIL spef_leaf_resistance: {name} has {len(drivers)} drivers and {len(sinks)} sinks')
-        distance = {drivers[0]: 0.0}
-        queue = [(0.0, drivers[0])]
-        while queue:
-            ohm, node = heapq.heappop(queue)
-            if ohm > distance[node]:
-                continue
-            for other, step in graph[node]:
-                if ohm + step < distance.get(other, float('inf')):
-                    distance[other] = ohm + step
-                    heapq.heappush(queue, (ohm + step, other))
-        missing = [pin for pin in sinks if pin not in distance]
-        if missing:
-            sys.exit(f'FAIL spef_leaf_resistance: {name}: {len(missing)} sinks not reached, {missing[0]}')
+        try:
+            sinks, distance = sink_distances(name, net)
+        except ValueError as error:
+            sys.exit(f'FAIL spef_leaf_resistance: {error}')
         reach = sorted((distance[pin], pin) for pin in sinks)
         total = sum(ohm for _, _, ohm in net['res'])
         rows.append((reach[-1][0], name, net['cap'], total, reach[len(reach) // 2][0], resolve(names, reach[-1][1]),

@@ -101,12 +101,17 @@ Known weaknesses:
   extracted and only resizes.
 - Clock leaves route on M2 and M3, where the flow's clock wire estimate
   takes M5. The east band's leaves are therefore cut to 30 registers in the
-  tree from routed figures, and the routed split stays as a backstop. Why
-  global route read 23 ps on a tile leaf that routed to 65 ps was not
-  traced.
+  tree from routed figures, and the routed split stays as a backstop. On a
+  tile leaf that routed to 65 ps at TT, the placement estimate on which the
+  tree is built read 22.6 ps, while global route's own estimate read 71.8
+  ps (`runs/cpr_clock_slvt.rst`).
 - The top's mean insertion rose from 272.3 to 279.0 ps at SS with the cut
-  leaves (bar 296 ps), and its wire length by 7%, whose cause was not
-  traced.
+  leaves (bar 296 ps). Its wire length rose by 7%, because global
+  placement's routability mode inflated the flat netlist's cells by 41%
+  (2.5% in 1.0). Placed without it, the top's global route came out 6.7%
+  shorter, but a `scan_en` path under the crossing bound read -30.7 ps, so
+  that placement waits for a later release (`runs/top_recovery.rst`,
+  section "Wire").
 - The tile's setup margin is +7.4 ps at SS and its static drop 0.90%
   against its 1.0% share.
 - DRC runs on sign-off's sample of the windows.
