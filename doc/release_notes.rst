@@ -93,12 +93,15 @@ What stays open in 1.1:
   and 22.6 ps is the placement estimate on which the tree is built
   (``runs/cpr_clock_slvt.rst``).
 * The tile's measured cuts wait for a derivative with a new outline.
-* The setup cost of the smaller leaves was not measured apart from flat
-  synthesis.
+* On the same placement, the east band's leaves left whole gave the same
+  setup (+19.3 against +19.5 ps), 8.0 ps less skew at SS and 169 fewer hold
+  buffers, and 44.9 ps at TT on the worst east band leaf against 35.7 ps.
+  The cut is kept as planned (``runs/top_recovery.rst``).
 
 Checks not run for 1.1:
 
-* The setup cost of the cut east band leaves, apart from flat synthesis.
+* Sign-off of the top with whole east band leaves; its figures are the
+  flow's and the project's own checks.
 * The view read-back's shift mode, hold at SS, setup at FF and typical
   views, as in 1.0.
 * DRC on every window; sign-off judges its sample, as in 1.0.

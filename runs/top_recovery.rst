@@ -96,6 +96,42 @@ read 48.0 ps at TT (the two delay SRAMs' clock nets 119.3 and 77.2 ps, their
 buffers still beside the leaves), and three nets were split. The first
 round's extraction read 43.5 ps at worst.
 
+The cost of the cut was measured on the same flat placement
+(``aa64209d0e29``) with ``EAST_LEAF_REGISTERS = 60`` in a scratch checkout,
+which leaves every east band leaf whole, built through both repair rounds
+(route ``aa64209d0e29-e4e351013ef8``). The figures come from the flow's final
+report (setup), ``make top-final-check`` (skew and insertion),
+``make top-cells`` and ``scripts/clock_slews.tcl`` on each final extraction
+at TT:
+
+==================================  ================  ================
+final top                           leaves whole      leaves cut to 30
+==================================  ================  ================
+setup after the tree, before repair -31.4 ps          -34.8 ps
+setup, SS, flow's final report      +19.3 ps          +19.5 ps
+skew, SS / FF                       18.7 / 17.7 ps    26.7 / 23.2 ps
+mean insertion, SS                  276.2 ps          279.0 ps
+scan links after the tree           1,811             1,679
+hold buffers, tree / final          1,439 / 1,587     1,654 / 1,756
+placed cells                        25,117            25,316
+leaf splits of the repair rounds    9                 3
+worst east band leaf, TT            44.9 ps           35.7 ps
+worst clock pin, TT                 46.3 ps           43.5 ps
+==================================  ================  ================
+
+The cut bought 9.2 ps of slew on the east band's leaves and cost no setup
+on the final top, which the repair after the tree and the routed rounds
+made up (3.4 ps before repair). It cost 8.0 ps of skew at SS and 169 hold
+buffers. With the leaves cut, 132 register pairs no longer share a leaf and
+are held to 20 ps as other paths rather than 10 ps as links, which accounts
+for part of the hold buffers. The rest, and the earlier registers that set
+the skew, were not separated. The worst clock pin of both tops is the
+split SRAM clock net of the first round, not an east band leaf. Without the
+cut, the routed split at 45 ps split 9 nets and every east band leaf ended
+below 45 ps. The cut is therefore a margin rather than a need, and it is
+kept in 1.1 as planned. A later release can weigh the skew and hold buffers
+against it.
+
 Results
 -------
 
@@ -200,6 +236,6 @@ Not checked
 -----------
 
 The 1.1 top was built once, and the link margin's effect on setup was
-compared after the tree only. The setup cost of the smaller east band
-leaves was not measured apart from flat synthesis. Power from gate-level
-activity is reported in ``runs/power.rst``.
+compared after the tree only. The top with whole east band leaves was not
+signed off, and its figures are the flow's and the project's own checks.
+Power from gate-level activity is reported in ``runs/power.rst``.

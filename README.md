@@ -101,7 +101,10 @@ Known weaknesses:
   extracted and only resizes.
 - Clock leaves route on M2 and M3, where the flow's clock wire estimate
   takes M5. The east band's leaves are therefore cut to 30 registers in the
-  tree from routed figures, and the routed split stays as a backstop. On a
+  tree from routed figures, and the routed split stays as a backstop. On
+  the same placement with the leaves whole, setup was the same, skew 8.0 ps
+  lower at SS and hold buffers 169 fewer, and the worst east band leaf read
+  44.9 ps at TT against 35.7 ps (`runs/top_recovery.rst`). On a
   tile leaf that routed to 65 ps at TT, the placement estimate on which the
   tree is built read 22.6 ps, while global route's own estimate read 71.8
   ps (`runs/cpr_clock_slvt.rst`).
