@@ -9,6 +9,16 @@ not run. Every figure names the run that made it; runs are described in
 Release 1.1
 -----------
 
+Release 1.1 is declared at commit ``16cc448``. A ``make signoff`` from a
+clean checkout of that commit, into an empty ``build/`` with an empty
+``HOME``, ended with exit status 0 after 171 minutes: the tile (run
+``728921ea89ce``) and the top (run
+``aa64209d0e29-49819e9ab570-eco-1981a1ed212e-trim-780351a1d438``) rebuilt to
+their recorded digests and gave SIGNOFF PASS under ``--release``, and the
+regenerated integration tables equal those committed (``runs/index.rst``,
+section "Clean-checkout rebuild of 1.1"). Later commits add records and
+analysis scripts, none of them a step of ``make signoff``.
+
 Release 1.1 recovers the top's cells and power at the outline of 1.0. The
 outline, the pins on every edge, the supply grid at the boundary and the
 bump positions are those of 1.0, since both neighbours abut them, and the
@@ -67,7 +77,7 @@ both read by ``signoff run``. Flat timing of both netlists passed on the
 and the scan shift simulation of its netlist shifted all 8 chains
 (``SCAN PASS`` in 1,087 s).
 
-A ``make signoff`` from a clean checkout of commit ``d4d8879`` into an
+Before that, a ``make signoff`` from a clean checkout of commit ``d4d8879`` into an
 empty ``build/`` rebuilt the tile and the top's route to those of the
 working build, then stopped at the first repair round, whose clock slew
 session read flow variables that no rule built. Commit ``b400dd8`` adds that
@@ -79,9 +89,6 @@ regression, four-state check, scan shift of both netlists and flat timing
 passed (``runs/index.rst``, section "Clean-checkout rebuild of 1.1").
 
 What stays open in 1.1:
-
-* A ``make signoff`` of the release commit into an empty ``build/``, so
-  release 1.1 is not declared.
 
 * The mean insertion rose by 6.7 ps with the cut leaves.
 * The wire length rose by 7%, because global placement's routability mode

@@ -141,6 +141,39 @@ copy matched the current lock. The other figures equal those of 1.0.
 Clean-checkout rebuild of 1.1
 -----------------------------
 
+``make signoff`` ran from a clean checkout of commit ``16cc448``, the
+release commit of 1.1, into an empty ``build/`` with an empty ``HOME``. It
+started at 04:14 UTC and ended at 07:06 UTC with exit status 0 after 171
+minutes, and left the checkout unchanged (``git status`` empty, so the
+regenerated ``doc/integration_tables.rst`` equals the committed one). Every
+step passed:
+
+* ``tile-signoff``: the tile rebuilt to run ``728921ea89ce`` and
+  ``signoff run --release`` gave SIGNOFF PASS with 28 checks (setup +7.4 ps
+  at SS, hold +15.8 ps at FF, 8.50 mW). ``tile-final-check`` held every
+  target (mean insertion 148.4 ps at SS, skew 15.4 / 13.8 ps), and
+  ``tile-digest`` found ``ff369574e7120683``.
+* ``top-signoff``: synthesis, placement, route and both repair rounds
+  rebuilt run
+  ``aa64209d0e29-49819e9ab570-eco-1981a1ed212e-trim-780351a1d438``, whose
+  ``signoff run --release`` gave SIGNOFF PASS with 30 checks (setup +19.5
+  ps at SS, hold +9.6 ps at FF, 107.87 mW).
+  ``top-final-check`` held every target (25,316 cells, mean insertion
+  279.0 ps at SS and 200.2 ps at FF, skew 26.7 / 23.2 ps), and
+  ``top-digest`` found ``a76c5231c77b80c7``.
+* ``top-views``, ``integration-tables`` and ``integration-faults``: the
+  tables equal those committed, and the planted faults were caught, as
+  were those of ``digest-fault`` and ``top-clock-regions``.
+* ``regress``: 262,144 blocks (2,097,152 symbols) over seeds 1 to 8 in 40
+  s. ``fourstate`` passed.
+* ``scan-tile`` and ``scan-top``: SCAN PASS on 4 and 8 chains (the top's
+  2,936 shift cycles in 916 s).
+* ``flat-timing``: FLAT PASS at SS and FF in both modes (setup +7 ps at SS,
+  hold +10 ps at FF).
+
+The log is not committed, and the lines above are read from it. The
+earlier attempts follow.
+
 ``make signoff`` ran from a clean checkout of commit ``d4d8879`` into an
 empty ``build/`` with an empty ``HOME`` from 00:59 UTC. The tile rebuilt to
 run ``728921ea89ce`` (digest ``ff369574e7120683``) and gave SIGNOFF PASS
@@ -179,8 +212,7 @@ It ended at 03:54 UTC with exit status 0 after 99 minutes, and every step passed
 * The planted faults of ``digest-fault``, ``integration-faults`` and
   ``top-clock-regions`` were caught.
 
-A ``make signoff`` of ``b400dd8`` into an empty ``build/`` was not run. The
-log is not committed; the lines above are read from it.
+The log is not committed, and the lines above are read from it.
 
 Clean-checkout rebuild
 ----------------------

@@ -33,19 +33,19 @@ test, named in its commit. The one change since, the clock gate wrapper's
 cell (`ICGx2_ASAP7_75t_SL` in place of `ICGx1_ASAP7_75t_R`), was made for the
 top's clock insertion (`runs/cpr_clock_slvt.rst`).
 
-Release 1.0 is declared at commit `8123937`. Release 1.1 recovers the top's
-cells at the same outline (`runs/top_recovery.rst`): the top is synthesized
+Release 1.1 is declared at commit `16cc448`, and release 1.0 at commit
+`8123937`. Release 1.1 recovers the top's cells at the same outline (`runs/top_recovery.rst`): the top is synthesized
 flat, its scan links are repaired for hold to 10 ps and its other paths to
 20 ps, the east band's clock leaves are cut to 30 registers in the tree, and
 the routed split of clock nets is keyed on the slew at TT. The tile keeps
 the layout of 1.0 (run `728921ea89ce`), since every input of its build is
 unchanged.
 
-In the working build the top of 1.1, run
+The top of 1.1, run
 `aa64209d0e29-49819e9ab570-eco-1981a1ed212e-trim-780351a1d438`, gives
-SIGNOFF PASS with `signoff run --release` (30 checks,
-`build/signoff/cpr_top.release`, figures recorded in `runs/signoff.csv`
-with `--record`), with setup
+SIGNOFF PASS with `signoff run --release` (30 checks) in the working build
+and in the `make signoff` of a clean checkout of `16cc448` (figures
+recorded in `runs/signoff.csv` with `--record`), with setup
 +19.5 ps at SS, hold +9.6 ps at FF in both modes, 43.1 ps of clock-pin slew
 at TT, skew 26.7 / 23.2 ps at SS / FF and a mean insertion of 279.0 ps at
 SS. It places 25,316 cells against 30,646 in 1.0, with 1,756 hold buffers
@@ -124,18 +124,24 @@ Known weaknesses:
 
 ## Release
 
-Release 1.1 is prepared on the current commits (`doc/release_notes.rst`,
-section Release 1.1) and not declared, since its `make signoff` from a clean
-checkout into an empty `build/` has not run to the end on one commit. Its
-state:
+Release 1.1 is declared at commit `16cc448` (`doc/release_notes.rst`,
+section Release 1.1). A `make signoff` from a clean checkout of that commit,
+into an empty `build/` with an empty `HOME`, ran for 171 minutes from 04:14
+UTC and ended with exit status 0: both levels rebuilt to their recorded
+layout digests and gave SIGNOFF PASS with `--release`, and every other step
+passed with the figures of this README (`runs/index.rst`, section
+"Clean-checkout rebuild of 1.1"). Later commits add records and the
+analysis scripts under `scripts/wire` and `scripts/leaf`, none of them a
+step of `make signoff`, and change no input of the layouts. Its exit
+criteria and their runs:
 
 | criterion | state | run |
 |---|---|---|
-| the top of 1.1 and the tile of 1.0 signed off with `--release` on one commit, pending list empty | top SIGNOFF PASS with `--release` in the working build (30 checks); the tile of 1.0 SIGNOFF PASS with `--release` against the limits of 1.1 (28 checks); `signoff/pending` empty | `build/signoff/cpr_top.release`, `runs/index.rst` |
+| the top of 1.1 and the tile of 1.0 signed off with `--release` on one commit, pending list empty | SIGNOFF PASS with `--release` on the tile (run `728921ea89ce`, 28 checks) and the top (30 checks) in the `make signoff` of a clean checkout of `16cc448`, and on the top in the working build; `signoff/pending` empty | `runs/index.rst`, `build/signoff/cpr_top.release` |
 | power of 1.0 and 1.1 from gate-level activity | block 115.0 mW (1.0) and 113.8 mW (1.1) at TT under the sustained workload, 3.68 and 3.64 W for 32 instances, every net annotated; over the whole run within 1.5% of sign-off's figure | `make power-gate`, `runs/power.rst` |
 | the top's own cells and hold buffers recovered | 25,316 placed cells against 30,646, hold buffers 1,756 against 2,816, tie copies 161 against 1,845 | `make top-cells`, `runs/top_recovery.rst` |
 | worst clock pin well below 60 ps at TT | 43.1 ps (1.0: 59.3 ps) | top sign-off |
-| `make signoff` from a clean checkout of the release commit | open. The clean checkout of `d4d8879` into an empty `build/` with an empty `HOME` rebuilt the tile and the top's route, then stopped at the first repair round (a missing prerequisite, fixed in `b400dd8`). `b400dd8`, checked out in that clone and run over its `build/`, ended with exit status 0: both layouts at their recorded digests, SIGNOFF PASS with `--release` on both levels, the tables equal to those committed, and every other step passed. A run of `b400dd8` into an empty `build/` was not made | `runs/index.rst`, section "Clean-checkout rebuild of 1.1" |
+| `make signoff` from a clean checkout of the release commit | commit `16cc448`: exit status 0 in 171 minutes, both layouts at their recorded digests (tile `ff369574e7120683`, top `a76c5231c77b80c7`), SIGNOFF PASS with `--release` on both levels, integration tables equal to those committed | `runs/index.rst`, section "Clean-checkout rebuild of 1.1" |
 
 Release 1.0 stays buildable. Check out commit `8123937`, copy the locked
 limit files of 1.1 over it (`git show main:signoff/cpr_tile.limits.toml >
@@ -170,10 +176,11 @@ criteria and their runs:
 
 Figures are from tile run `728921ea89ce` (release 1.0, its `signoff run
 --release` and target checks in the working build and in the `make signoff`
-of a clean checkout of commit `8123937`) and top run
+of clean checkouts of commits `8123937` and `16cc448`) and top run
 `aa64209d0e29-49819e9ab570-eco-1981a1ed212e-trim-780351a1d438` (release
-1.1, its `signoff run` and target checks in the working build); the
-regressions were run on the RTL of both releases, which is the same.
+1.1, its `signoff run` and target checks in the working build and in the
+`make signoff` of a clean checkout of `16cc448`). The regressions were run
+on the RTL of both releases, which is the same.
 
 | target | required | measured | source |
 |---|---|---|---|
