@@ -11,7 +11,7 @@ test: model-test bench
 ci:
 	$(MAKE) -j2 --no-print-directory ci-function ci-layout
 
-ci-function: model-test cases-check fourstate fourstate-fault function regress-short bench-tiles
+ci-function: model-test cases-check fourstate fourstate-fault apb-reset apb-reset-fault function regress-short bench-tiles
 
 # the top takes its tile views from the placed tile, so the levels run one after the other
 ci-layout:
@@ -20,7 +20,7 @@ ci-layout:
 
 ci-tile: tile-place tile-check tile-faults tile-early
 
-ci-top: top-early top-faults
+ci-top: top-early top-check top-faults
 
 model-test:
 	python3 model/cpr_model.py --self-test
@@ -50,13 +50,20 @@ regress-short:
 bench-tiles:
 	scripts/regress.sh --directed --jobs 2 --out build/bench-tiles
 
-.PHONY: fourstate fourstate-fault
+.PHONY: fourstate fourstate-fault apb-reset apb-reset-fault
 
 fourstate:
 	scripts/check_fourstate.sh
 
 fourstate-fault:
 	scripts/check_fourstate_fault.sh
+
+# resets asserted in mid-transfer with the skew of gate delays, beside the sign-off bench
+apb-reset:
+	scripts/check_apb_reset.sh
+
+apb-reset-fault:
+	scripts/check_apb_reset_fault.sh
 
 -include flow/flow.mk
 -include flow/top.mk
@@ -68,7 +75,7 @@ fourstate-fault:
 # stand open), then the project's own scripts.
 # Every step runs even when an earlier one fails, and the target fails at the end if any did.
 SIGNOFF_STEPS = tile-signoff tile-views tile-final-check tile-digest top-signoff top-final-check top-clock-regions \
-	top-digest digest-fault top-views integration-tables integration-faults regress fourstate scan-tile scan-top flat-timing
+	top-digest digest-fault top-views integration-tables integration-faults regress fourstate apb-reset scan-tile scan-top flat-timing
 
 .PHONY: signoff top-signoff
 

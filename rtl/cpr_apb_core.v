@@ -30,15 +30,16 @@ module cpr_apb_core (
   );
 
   // the copy follows the synchronized toggle in every cycle, so a toggle
-  // that arrives while c_open is 0 is dropped and never replayed
+  // that arrives while decode_open is 0 is dropped and never replayed
   reg  req_copy;
+  reg  decode_open;
   wire request;
 
   always @(posedge clk) begin
     req_copy <= req_sync;
   end
 
-  assign request = c_open & (req_sync ^ req_copy);
+  assign request = decode_open & (req_sync ^ req_copy);
 
   // access in progress
   reg in_progress;
@@ -59,6 +60,18 @@ module cpr_apb_core (
       c_open <= 1'b0;
     end else begin
       c_open <= core_rst_n & alive_sync & (c_open | ~in_progress);
+    end
+  end
+
+  // decode_open is c_open without its asynchronous clear, and the request
+  // is decoded from it: the access register, and through it the profile
+  // SRAM's enables, then load only from registers that change on clk
+  // edges, while c_open still tells the pclk side of a core reset at once
+  always @(posedge clk) begin
+    if (!core_rst_n) begin
+      decode_open <= 1'b0;
+    end else begin
+      decode_open <= alive_sync & (decode_open | ~in_progress);
     end
   end
 

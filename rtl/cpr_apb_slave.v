@@ -81,26 +81,42 @@ module cpr_apb_slave (
   end
 
   // transfer control
+  wire setup;
   wire access;
   wire idle;
   wire take;
   wire refuse;
   wire answer;
   wire drop;
+  reg  send;
   reg  busy;
   reg  done;
   reg  error;
   reg  [31:0] rdata;
 
+  assign setup = apb_psel & ~apb_penable;
   assign access = apb_psel & apb_penable;
   assign idle = ~busy & ~done;
 
-  // a transfer is sent only while c_open is still seen, so that none
-  // leaves in the cycle in which the link is about to drop
-  assign take = p_rst_n & access & idle & linked & open_sync;
-  assign refuse = p_rst_n & access & idle & ~linked;
+  // A transfer is taken in its setup phase, where the holding registers
+  // load, and the toggle changes at the next edge from send alone. presetn
+  // clears send at once: a reset near the first edge may leave the holding
+  // registers loaded in part, but it has cleared send by the second, and a
+  // reset near the second edge finds them settled, so the transfer goes
+  // whole or not at all. The toggle also waits for c_open to be seen, so
+  // that none leaves in the cycle in which the link is about to drop.
+  assign take = p_rst_n & setup & idle & linked & open_sync;
+  assign refuse = p_rst_n & access & idle;
   assign answer = busy & (ack_sync ^ ack_copy);
   assign drop = busy & ~link_next & ~answer;
+
+  always @(posedge pclk or negedge p_rst_n) begin
+    if (!p_rst_n) begin
+      send <= 1'b0;
+    end else begin
+      send <= take;
+    end
+  end
 
   always @(posedge pclk) begin
     if (!p_rst_n) begin
@@ -121,7 +137,7 @@ module cpr_apb_slave (
   always @(posedge pclk) begin
     if (!p_rst_n && !open_sync) begin
       req_toggle <= 1'b0;
-    end else if (take) begin
+    end else if (send && open_sync) begin
       req_toggle <= ~req_toggle;
     end
   end

@@ -1,9 +1,9 @@
 # The swap follows flow/common/scan_insert.tcl, which stops at any flip-flop without a scan equivalent. The top has
-# six of those on purpose: the reset synchronizer stages and the bridge's status flags reset asynchronously, no scan
-# flip-flop of the kit has an asynchronous reset, and they stay out of scan.
+# seven of those on purpose: the reset synchronizer stages, the bridge's status flags and its send flag reset
+# asynchronously, no scan flip-flop of the kit has an asynchronous reset, and they stay out of scan.
 set block [ord::get_db_block]
 set db [ord::get_db]
-set non_scan {*reset_sync[/.]sync_stage_* u_apb_slave[/.]p_alive* u_apb_core[/.]c_open*}
+set non_scan {*reset_sync[/.]sync_stage_* u_apb_slave[/.]p_alive* u_apb_slave[/.]send* u_apb_core[/.]c_open*}
 
 proc scan_port_net {block name} {
     set bterm [$block findBTerm $name]
