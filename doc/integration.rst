@@ -207,6 +207,9 @@ port      role                         func mode     shift mode
 ``pclk``  APB clock, asynchronous      5 ns          10 ns
 ========  ===========================  ============  ============
 
+``pclk`` may run at any period of 5 ns or longer, and may stop between
+transfers except during a reset.
+
 ``clk`` enters at the middle of the north edge, and the top's tree distributes
 it from the centre of the outline, so that the input registers in the west
 band and the output registers in the east band are clocked near the mean
@@ -250,14 +253,15 @@ APB clock crossing
 ~~~~~~~~~~~~~~~~~~
 
 The APB bridge is the block's only clock crossing. The ``pclk`` side captures
-each transfer into holding registers and toggles a request, which reaches the
-``clk`` side through a two-stage synchronizer. The ``clk`` side performs the
-access, holds the read data and error, and toggles an acknowledge back through
-a second two-stage synchronizer. The holding registers stay stable from one
-toggle to the next, so they cross as qualified data. Two status flags,
-``p_alive`` and ``c_open``, cross through synchronizers of their own, so that
-each side learns of the other side's reset. A transfer takes about six
-``pclk`` cycles.
+each transfer into holding registers in its setup phase and, at the next edge,
+toggles a request, which reaches the ``clk`` side through a two-stage
+synchronizer. The ``clk`` side performs the access, holds the read data and
+error, and toggles an acknowledge back through a second two-stage
+synchronizer. The holding registers stay stable from one toggle to the next,
+so they cross as qualified data. Two status flags, ``p_alive`` and ``c_open``,
+cross through synchronizers of their own, so that each side learns of the
+other side's reset. The duration of a transfer is given in the Chaozhou-CPR
+interface (Transfers).
 
 Inside the block, every path between the clocks is bounded by one core period
 with clock latency ignored, and no hold is checked across them. The views
@@ -276,11 +280,14 @@ Chaozhou-CPR interface (Reset lengths). Both clocks must run during either
 reset, and both resets must be asserted together at power-up.
 
 ``rst_n`` of every instance must be asserted together with the equalizer's
-stream, since blocks in flight when it falls are lost. The synchronizer can
-release two instances whose ``rst_n`` rises in the same cycle one cycle apart.
-An instance first accepts a block at the fourth ``clk`` edge after ``rst_n``
-rises, so the equalizer should present its first valid block no earlier than
-the fifth edge, where every instance accepts it.
+stream, since blocks in flight when it falls are lost. Its fall forces
+``out_*`` to 0 without waiting for a ``clk`` edge, and the bits need not fall
+together, so the demapper's capture of ``out_*`` must be reset by the same
+``rst_n`` assertion. The synchronizer can release two instances whose
+``rst_n`` rises in the same cycle one cycle apart. An instance first accepts a
+block at the fourth ``clk`` edge after ``rst_n`` rises, so the equalizer
+should present its first valid block no earlier than the fifth edge, where
+every instance accepts it.
 
 Timing budgets at the ports
 ---------------------------
@@ -346,12 +353,15 @@ outputs, in both polarizations and across all 32 instances, and any skew
 between their inputs reaches the demapper unchanged. Each instance estimates
 its own phase, and ``out_phase`` starts from 0 after each core reset.
 
-A profile change is aligned across instances only through the frame markers.
-A swap lands on the first valid block with ``in_frame`` that reaches the
-feeder while the swap is armed. For all instances to change profile on the
-same frame, software writes ``CTRL.SWAP`` to every instance after one marker
-has passed and before the next one reaches any feeder, and a swap is armed
-only once every load requested before it is complete (at most 40 cycles each).
+A profile change is aligned across instances only through the frame markers. A
+swap lands on the first marked block that the input register captures two or
+more cycles after the swap starts (Chaozhou-CPR specification, Bank swaps).
+For all instances to change profile on the same frame, software writes
+``CTRL.SWAP`` to every instance after one marker has passed and before the
+next one reaches any feeder, so the frames must last longer than the ``CTRL``
+writes to every instance. No register shows a marker, and software takes the
+marker times from the system's framer. A swap is armed only once every load
+requested before it is complete (at most 40 cycles each).
 ``STATUS.SWAP_ARMED`` shows whether an instance is armed. ``STATUS.BANK``
 counts completed swaps modulo 2, so once the swaps are complete it must again
 be equal in every instance. An instance that was armed late lands one frame
@@ -387,7 +397,8 @@ The block has full scan with the kit's SDFH flip-flops, and one chain family
 for each clock. Chains 0 to 3 pass through every tile, along the south row from
 west to east and back along the north row. Chains 4 to 6 hold the top's own
 ``clk`` registers and chain 7 its ``pclk`` registers. The reset synchronizer
-stages and the bridge's status flags reset asynchronously and are not scanned.
+stages, the bridge's status flags and its send flag reset asynchronously and
+are not scanned.
 
 .. include:: integration_tables.rst
    :start-after: .. begin scan-cpr_top.

@@ -9,7 +9,12 @@ Top-level ports
 ---------------
 
 All data ports of the core are timed to the rising edge of ``clk`` and the APB
-ports to the rising edge of ``pclk``.
+ports to the rising edge of ``pclk``. The exception is the assertion of a
+reset. The fall of ``rst_n`` forces ``out_valid`` and every other ``out_*``
+port to 0, and the fall of ``presetn`` forces ``apb_prdata``, ``apb_pready``
+and ``apb_pslverr`` to 0, without waiting for a clock edge. The bits need not
+fall together, so a capture just after the fall can see ``out_valid`` at 1
+with some data bits already 0.
 
 ===================  =====  =====  ======  =================================================
 port                 dir    width  edge    description
@@ -52,15 +57,15 @@ Registers
 The registers are 32 bits wide and lie in the ``clk`` domain. Bits that the
 table does not name read as 0 and ignore writes.
 
-=========  ==========  ======  =======  ===================================================
-address    name        access  reset    fields
-=========  ==========  ======  =======  ===================================================
-0x000      ``CTRL``    W       0        bit 0 ``LOAD``, bit 1 ``SWAP``: write 1 to request
-0x004      ``STATUS``  R       0        see below
-0x008      ``PROFILE`` RW      0        bits 3:0, profile used by the next load
-0x00C      ``NOISE``   RW      64       bits 7:0, weight scale of the next load (64 is unity)
-0x400      ``WINDOW``  RW      none     word ``i`` of the profile store at 0x400 + 4i, i = 0 to 255
-=========  ==========  ======  =======  ===================================================
+=========  ===========  ======  =======  ===================================================
+address    name         access  reset    fields
+=========  ===========  ======  =======  ===================================================
+0x000      ``CTRL``     W       0        bit 0 ``LOAD``, bit 1 ``SWAP``: write 1 to request
+0x004      ``STATUS``   R       0        see below
+0x008      ``PROFILE``  RW      0        bits 3:0, profile used by the next load
+0x00C      ``NOISE``    RW      64       bits 7:0, weight scale of the next load (64 is unity)
+0x400      ``WINDOW``   RW      none     word ``i`` of the profile store at 0x400 + 4i, i = 0 to 255
+=========  ===========  ======  =======  ===================================================
 
 ``CTRL`` reads as 0, and a ``CTRL`` write with neither request bit set has
 no effect. A write to ``STATUS``, and any access to an address in
@@ -86,10 +91,11 @@ store is not reset, so a profile must be written before it is loaded.
 Transfers
 ---------
 
-A transfer is taken in the first cycle of its access phase (``apb_psel`` and
-``apb_penable`` both 1). ``apb_pready`` is 0 while the transfer crosses to the
-core and back, and rises for one cycle to complete it. A linked transfer takes
-about six ``pclk`` cycles, or longer while the loader holds the profile store.
+A transfer is taken in its setup phase (``apb_psel`` at 1 and ``apb_penable``
+at 0). ``apb_pready`` is 0 while the transfer crosses to the core and back,
+and rises for one cycle to complete it. A linked transfer has five or six
+access cycles at the rated clocks, and up to nine while the loader holds the
+profile store (Specification, APB interface and clock crossing).
 ``apb_prdata`` is 0 except in the cycle that completes a read.
 
 Where requests meet
@@ -98,6 +104,10 @@ Where requests meet
 ==================================================  ==========================================================
 case                                                outcome
 ==================================================  ==========================================================
+``SWAP`` with no request in progress or waiting     lands on a marked block captured 7 or more ``clk`` cycles
+                                                    after the ``pclk`` edge that ends the write's first access
+                                                    cycle, on none captured less than 5 cycles after it, and on
+                                                    either in between
 ``LOAD`` while a swap is in progress                the load waits until the swap is complete
 ``SWAP`` while a load is in progress                the swap waits, and is armed when the load is complete
 swap, load, swap within one frame                   in order: first swap lands, load runs, second swap lands
@@ -113,9 +123,13 @@ window access during a load                         performed after the load's l
                                                     reads the profile as it was at its start
 ``PROFILE`` or ``NOISE`` written during a load      used by the next load
 transfer while ``presetn`` is low                   not taken; ``apb_pready`` stays 0
+transfer in its access phase as ``presetn`` rises   completed with ``apb_pslverr`` in its first cycle after the
+                                                    ``pclk`` side leaves reset
 transfer while not linked                           completed in its first access cycle with ``apb_pslverr``
-transfer waiting when the link drops                completed at once with ``apb_pslverr``; performed once or
-                                                    not at all
+``rst_n`` falls near or during a transfer           completed by the fifth ``pclk`` edge after the fall, with
+                                                    ``apb_pslverr`` unless the core has acknowledged it by the
+                                                    first ``clk`` edge after the fall, and performed once or not
+                                                    at all (Specification, Resets)
 first transfer after ``presetn`` rises              completed with ``apb_pslverr`` until the link is up, which
                                                     takes at most 16 ``pclk`` cycles
 block presented while ``rst_n`` is low              not accepted

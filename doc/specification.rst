@@ -353,28 +353,35 @@ Bank swaps
 
 A swap makes the shadow bank of every tile and the shadow threshold set
 active, for exactly one marked block and every block after it. When a swap
-starts it is armed. It lands on the first valid block with ``in_frame`` that
-reaches the feeder while it is armed, and that block carries ``srch_swap``.
+starts (see `Request order`_) it is armed. The arm reaches the feeder through
+two registers, so the swap lands on the first valid block with ``in_frame``
+that the input register captures two or more cycles after the swap starts,
+and that block carries ``srch_swap``.
 The tiles change banks when that block reaches the ring-weight read, and the
 slicer changes threshold sets when it reaches the MAP slice, so every symbol
 of the block and of later blocks uses the new profile in both places. Counted
 from the edge ``m`` at which the input register captures the marked block,
 ``srch_swap`` reaches the tiles' input registers at edge ``m + 4``, the tiles
 read the new bank at edge ``m + 8`` and the slicer registers the block with
-the new thresholds at edge ``m + 27``. The swap is complete when the marked
-block has left the output register. An armed swap waits for a marker without
-limit, and a core reset cancels it.
+the new thresholds at edge ``m + 27``. The swap is complete at edge
+``m + 29``, when the marked block leaves the output register. A swap that
+waits behind another starts at edge ``m + 29`` of the one before it, so with
+frames of 29 or 30 blocks it misses the next marker and lands on the one
+after. An armed swap waits for a marker without limit, and a core reset
+cancels it.
 
 Request order
 ~~~~~~~~~~~~~
 
 Loads and swaps are requested by writing ``CTRL`` and are carried out one at a
-time, in the order in which they were requested. A load starts only when every
-earlier swap is complete, so it never writes a bank that a marked block is
-about to activate. A swap is armed only when every earlier load is complete,
-so the weights that it activates are whole. The sequence swap, load, swap thus
-lands the first swap, then loads, then lands the second swap on a later
-marker.
+time, in the order in which they were requested. A request starts at the
+``clk`` edge at which the core performs its ``CTRL`` write if no request is in
+progress or waiting, and otherwise at the edge at which the request before it
+completes. A load starts only when every earlier swap is complete, so it never
+writes a bank that a marked block is about to activate. A swap is armed only
+when every earlier load is complete, so the weights that it activates are
+whole. The sequence swap, load, swap thus lands the first swap, then loads,
+then lands the second swap on a later marker.
 
 One request is in progress at a time, and at most one load and one swap can
 wait behind it. A ``CTRL`` write that asks for a kind of request that is
@@ -397,12 +404,20 @@ The APB3 slave runs on ``pclk`` (200 MHz), asynchronously to ``clk``. It is
 the only clock crossing of the block. The registers, the profile store and the
 loader are in the ``clk`` domain.
 
-The ``pclk`` side captures each transfer into holding registers and toggles a
-request. The ``clk`` side synchronizes the toggle, performs the access, holds
+The ``pclk`` side captures each transfer into holding registers in its setup
+phase and toggles a request at the next edge, which ends the first access
+cycle. The ``clk`` side synchronizes the toggle, performs the access, holds
 the read data and toggles an acknowledge back, which the ``pclk`` side
 synchronizes before it completes the transfer with ``apb_pready``. The
-holding registers are qualified data under these two synchronizers. A
-transfer takes about six ``pclk`` cycles.
+holding registers are qualified data under these two synchronizers. The core
+performs the access 3 to 5 ``clk`` cycles after the edge at which the request
+toggles, and acknowledges a window read one cycle later. A window access
+waits up to 16 more cycles while the loader reads the profile store. The
+``pclk`` side completes the transfer at the fourth or fifth ``pclk`` edge
+after the acknowledge.
+
+The request toggle changes from a send flag that ``presetn`` clears at once,
+so a transfer that meets ``presetn`` is performed whole or not at all.
 
 The request and acknowledge toggles change for real transfers, and are
 cleared only while their own side is in reset and the other side is seen to
@@ -412,20 +427,27 @@ through a synchronized status flag.
 
 * ``p_alive`` (``pclk`` domain) is 0 while the ``pclk`` side is in reset and 1
   from the cycle after its reset is released.
-* ``c_open`` (``clk`` domain) is 0 while the core is in reset or while it sees
-  ``p_alive`` at 0. It rises only when the core is out of reset, sees
-  ``p_alive`` at 1 and has no access in progress. While ``c_open`` is 0 the
-  ``clk`` side decodes no request and keeps its copy of the request toggle
-  equal to the synchronized toggle.
+* ``c_open`` (``clk`` domain) is 0 while the core is in reset, from the moment
+  ``rst_n`` falls, and while it sees ``p_alive`` at 0. It rises only when the
+  core is out of reset, sees ``p_alive`` at 1 and has no access in progress.
+* ``decode_open`` (``clk`` domain) has the same next state as ``c_open``, but
+  the core reset clears it at a ``clk`` edge rather than at once, so a request
+  can still be decoded at the first ``clk`` edge after ``rst_n`` falls. While
+  ``decode_open`` is 0 the ``clk`` side decodes no request and keeps its copy
+  of the request toggle equal to the synchronized toggle.
 * The ``pclk`` side is linked when it has seen ``c_open`` at 1 for two
   cycles. While it is not linked, it decodes no acknowledge and keeps its copy
   of the acknowledge toggle equal to the synchronized toggle.
 
-While the ``pclk`` side is linked, each transfer is carried to the core. While
-it is out of reset but not linked, it completes every transfer in the first
-cycle of its access phase with ``apb_pslverr`` at 1 and no effect. A transfer
-that is waiting for its acknowledge when the link drops is completed at once
-with ``apb_pslverr`` at 1. Such a transfer has been performed once or not at
+While the ``pclk`` side is linked and sees ``c_open`` at 1, it takes each
+transfer in its setup phase and carries it to the core. A transfer that is not
+taken in its setup phase, because the ``pclk`` side is in reset, not linked or
+no longer sees ``c_open`` at 1, is completed in the first cycle of its access
+phase with ``apb_pslverr`` at 1 and no effect. For a transfer whose access
+phase began during a reset of the ``pclk`` side, that is its first cycle
+after the reset. A transfer that is waiting for its acknowledge when the link
+drops is completed at once with ``apb_pslverr`` at 1, unless its acknowledge
+arrives in the same cycle. Such a transfer has been performed once or not at
 all, never twice.
 
 Resets
@@ -443,10 +465,14 @@ tile (each entry's clock gate is opened during reset for this), makes bank 0
 active, sets both threshold sets to the nominal values, sets ``PROFILE`` to 0
 and ``NOISE`` to 64, and empties the request queue. It does not change the
 SRAM contents. While the core is in reset, ``out_valid`` and every other
-output of the datapath are 0, no block is accepted, and the APB side is not
-linked. ``rst_n`` must stay low for at least 16 ``clk`` cycles and 3 ``pclk``
-cycles, with both clocks running, so that the tiles, the weight banks and the
-other domain all see it. A shorter pulse that spans at least one rising edge
+output of the datapath are 0 and no block is accepted. The ``pclk`` side sees
+a core reset within three ``pclk`` cycles. A transfer taken before then, or
+waiting for its acknowledge, completes by the fifth ``pclk`` edge after
+``rst_n`` falls, with ``apb_pslverr`` at 1 unless the core has acknowledged it
+by the first ``clk`` edge after the fall, and is performed once or not at all.
+``rst_n`` must stay low for at least 16 ``clk`` cycles and 3 ``pclk`` cycles,
+with both clocks running, so that the tiles, the weight banks and the other
+domain all see it. A shorter pulse that spans at least one rising edge
 of ``clk`` resets the core as a full reset does, with the same release timing,
 and holds the tiles in reset for at least 3 cycles, but the ``pclk`` side may
 miss it. No transfer may therefore be in progress from such a pulse until 16
@@ -492,8 +518,8 @@ its ``pclk`` registers. The scan ports stand in the RTL with outputs tied low.
 
 Clock gates come only from the ``cpr_clock_gate`` wrapper, whose test enable
 is ``scan_en``. Each ring-weight entry has its own gate. The flip-flops of the
-reset synchronizers and of the bridge's status flags have asynchronous resets
-and are not scanned.
+reset synchronizers, of the bridge's status flags and of its send flag have
+asynchronous resets and are not scanned.
 
 Floorplan
 ---------
@@ -596,7 +622,7 @@ class                                                  cells
 registers                                              2,369
 logic                                                  14,988
 inverters                                              2,244
-tie copies, one for each constant pin of a macro     161
+tie copies, one for each constant pin of a macro       161
 port, scan port and timing-driven placement buffers    3,354
 setup and design-rule repair buffers and clones        124
 clock trunk, taps, leaf trees, splits and balance      320
