@@ -176,3 +176,47 @@ Findings while writing the specification
      - Both tables use one radius (31 in the search, 63 at the output), so
        the gain is the same at every phase.
      - model self-test of the tables
+
+Findings after release 1.1
+--------------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 40 8 30 16
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - A1
+     - The ``pclk`` side loaded the holding registers and changed the request
+       toggle on one enable, which ``presetn`` and the APB inputs of a master
+       in the same reset can drop close to a ``pclk`` edge. With the toggle
+       seeing the enable before the edge and the holding registers after it,
+       the core performed the last transfer again (a second ``CTRL.SWAP``) or
+       one whose address and data came from two transfers.
+     - high
+     - A transfer is taken in its setup phase, where the holding registers
+       load, and the toggle changes at the next edge from a flag that
+       ``presetn`` clears at once.
+     - ``make apb-reset``, planted fault ``take_in_access``
+   * - A2
+     - The ``clk`` side decoded requests from ``c_open``, which ``rst_n``
+       clears asynchronously, so a core reset close to a ``clk`` edge could
+       leave the access register, and through it the profile SRAM's enables,
+       marginal while the SRAM contents must survive the reset.
+     - medium
+     - Requests are decoded from a register with the same next state as
+       ``c_open`` and a synchronous reset. ``c_open`` keeps its asynchronous
+       clear for the ``pclk`` side.
+     - ``make apb-reset``, planted fault ``decode_from_c_open``
+   * - A3
+     - The top's placed floorplan was held to its outline, channels, layers
+       and cells only. A pin script that moved ``in_*`` off the west edge or a
+       macro script that turned a delay SRAM passed every check in CI.
+     - medium
+     - The top's targets give the pin edge and layer of every port group, the
+       orientation of each tile row and SRAM and its eight scan chains, and
+       CI checks the placed top against them.
+     - ``make top-check``, planted faults in ``make top-faults``

@@ -64,7 +64,7 @@ orfs_top = $(MAKE) -j1 --no-print-directory -f $(FLOW_HOME)/Makefile \
 	NUM_CORES=$(TOP_CORES) CPR_TOP_RTL='$(CPR_TOP_RTL)' CPR_TOP_INC='$(CPR_TOP_INC)' CPR_TILE_VIEWS=$(TOP_TILE_VIEWS) \
 	DONT_USE_CELLS='$(if $(2),$(2),$(FLOW_DONT_USE))'
 
-.PHONY: tile-abstract top-synth top-floorplan top-place top-report top-faults top-where
+.PHONY: tile-abstract top-synth top-floorplan top-place top-report top-check top-faults top-where
 
 top-where:
 	@echo "tile views $(TOP_TILE_VIEWS) (from $(TOP_TILE_ODB))"
@@ -112,6 +112,18 @@ top-report: $(TOP_RESULTS)/3_place.odb $(TOP_OBJECTS)/vars.tcl
 		echo "== $$stage, $$mode constraints"; cat $(TOP_EXCERPT)/$$stage/$$mode/summary.txt; \
 	done; done
 	$(PYTHON_EXE) scripts/top_picture.py --cells $(TOP_EXCERPT)/3_place/flow/cells.txt --out $(TOP_WORK)/cpr_top_placed.png
+
+# the floorplan and scan targets on the placed top
+TOP_PLACED_CHECKS = $(TOP_WORK)/checks/$(TOP_KEY)
+
+top-check: $(TOP_RESULTS)/3_place.odb $(TOP_OBJECTS)/vars.tcl
+	@mkdir -p $(TOP_PLACED_CHECKS); status=0; \
+	FLOW_HOME=$(FLOW_HOME) CHECK_VARS=$(TOP_OBJECTS)/vars.tcl CHECK_ODB=$(TOP_RESULTS)/3_place.odb \
+	CHECK_TARGETS=flow/cpr_top/targets.tcl \
+	$(OPENROAD) -no_splash -exit scripts/check_targets.tcl > $(TOP_PLACED_CHECKS)/check_targets.log 2>&1 || status=1; \
+	grep -E '^(FAIL|check_targets|outline|channels|pins|layers|macros|cells|scan)' \
+		$(TOP_PLACED_CHECKS)/check_targets.log; \
+	exit $$status
 
 # each of the top's own scripts must stop on a bad input
 TOP_FAULTS = $(TOP_WORK)/faults/$(TOP_KEY)
@@ -175,6 +187,9 @@ top-faults: $(TOP_RESULTS)/3_place.odb $(TOP_OBJECTS)/vars.tcl
 		> $(TOP_FAULTS)/slews.log 2>&1 || ! grep -q 'shares its name' $(TOP_FAULTS)/slews.log; then \
 		echo "FAULT MISSED clock_slews: a clock net named after an instance passed"; status=1; \
 	else echo "fault caught clock_slews: $$(grep -m1 'shares its name' $(TOP_FAULTS)/slews.log)"; fi; \
+	FLOW_HOME=$(FLOW_HOME) $(PYTHON) scripts/check_top_faults.py --stage placed --vars $(TOP_OBJECTS)/vars.tcl \
+		--odb $(TOP_RESULTS)/3_place.odb --targets flow/cpr_top/targets.tcl --work $(TOP_FAULTS)/targets \
+		--openroad $(OPENROAD) || status=1; \
 	exit $$status
 
 # stable names for sign-off: the current tile views and the top's netlist
@@ -323,10 +338,10 @@ top-report-route: $(TOP_ROUTE_OBJECTS)/vars.tcl
 		cat $(TOP_ROUTE_EXCERPT)/$${stage}_$$corner/summary.txt; \
 	done
 
-# The targets that sign-off doesn't measure, on the final top: outline, channels, layers and the top's own cells,
-# and the clock tree at both corners. The target fails after all of them have reported. It needs only the flow's
-# variables of the run, and checks the database and parasitics without building them, so that it can be pointed at
-# an earlier run with TOP_FINAL_RESULTS and TOP_ROUTE_OBJECTS.
+# The targets that sign-off doesn't measure, on the final top: outline, channels, pins, layers, macros, the top's own
+# cells and scan, and the clock tree at both corners. The target fails after all of them have reported. It needs
+# only the flow's variables of the run, and checks the database and parasitics without building them, so that it
+# can be pointed at an earlier run with TOP_FINAL_RESULTS and TOP_ROUTE_OBJECTS.
 .PHONY: top-final-check top-final-faults
 
 TOP_CHECKS = $(TOP_WORK)/checks/$(notdir $(TOP_FINAL_RESULTS))
@@ -340,7 +355,7 @@ top-final-check: $(TOP_ROUTE_OBJECTS)/vars.tcl
 	CHECK_TARGETS=flow/cpr_top/targets.tcl CHECK_STAGE=final \
 	$(OPENROAD) -no_splash -threads $(TOP_CORES) -exit scripts/check_targets.tcl > $(TOP_CHECKS)/check_targets.log 2>&1 \
 	|| status=1; \
-	grep -E '^(FAIL|check_targets|outline|channels|layers|cells)' $(TOP_CHECKS)/check_targets.log; \
+	grep -E '^(FAIL|check_targets|outline|channels|pins|layers|macros|cells|scan)' $(TOP_CHECKS)/check_targets.log; \
 	for corner in $(TOP_CHECK_CORNERS); do \
 		FLOW_HOME=$(FLOW_HOME) CHECK_VARS=$(TOP_ROUTE_OBJECTS)/vars.tcl CHECK_ODB=$(TOP_FINAL_RESULTS)/6_final.odb \
 		CHECK_SPEF=$(TOP_FINAL_RESULTS)/6_final.spef CHECK_SDC=constraints/cpr_top_func.sdc CHECK_CORNER=$$corner \

@@ -177,7 +177,16 @@ proc run_checks {} {
     }
 
     # pins: planned edge and layer, supply pins on the supply layer
+    # pin_layers is either one list of layers for every port or pairs of port pattern and layers, first match wins.
     if {"pins" in $checks} {
+        set layer_names [lmap layer [$tech getLayers] {$layer getName}]
+        if {[llength [lmap name $pin_layers {expr {$name in $layer_names ? [continue] : $name}}]]} {
+            set port_layers $pin_layers
+        } else {
+            set port_layers [list * $pin_layers]
+        }
+        set by_edge [dict create]
+        set supply_shapes [dict create]
         foreach bterm [$block getBTerms] {
             set name [$bterm getName]
             set supply [expr {[$bterm getSigType] in {POWER GROUND}}]
@@ -193,27 +202,66 @@ proc run_checks {} {
                     break
                 }
             }
+            set layers {}
+            foreach {pattern allowed} $port_layers {
+                if {[string match $pattern $name]} {
+                    set layers $allowed
+                    break
+                }
+            }
+            if {!$supply && ($edge eq "" || ![llength $layers])} {
+                fail pins "$name matches no pin pattern"
+                continue
+            }
+            set missed 0
             foreach pin $pins {
                 foreach box [$pin getBoxes] {
                     set layer [[$box getTechLayer] getName]
                     if {$supply} {
                         if {$layer ne $supply_layer} {
                             fail pins "supply pin $name on $layer, planned $supply_layer"
+                        } else {
+                            dict incr supply_shapes [[$bterm getNet] getName]
                         }
                         continue
                     }
-                    if {$layer ni $pin_layers} {
-                        fail pins "$name on $layer, planned [join $pin_layers {, }]"
+                    if {$layer ni $layers} {
+                        fail pins "$name on $layer, planned [join $layers {, }]"
+                        set missed 1
                     }
                     set touches [dict create \
                         south [expr {[$box yMin] == [$die yMin]}] north [expr {[$box yMax] == [$die yMax]}] \
                         west [expr {[$box xMin] == [$die xMin]}] east [expr {[$box xMax] == [$die xMax]}]]
-                    if {$edge eq "" || ![dict get $touches $edge]} {
+                    if {![dict get $touches $edge]} {
                         fail pins "$name is not on the $edge edge"
+                        set missed 1
                     }
                 }
             }
+            if {!$supply && !$missed} {
+                dict incr by_edge "$edge [join $layers /]"
+            }
         }
+
+        # Every supply net needs a pin on the supply layer. A level whose grid writes no pins would otherwise pass.
+        set supplies {}
+        foreach net [$block getNets] {
+            if {[$net getSigType] ni {POWER GROUND}} continue
+            set count 0
+            if {[dict exists $supply_shapes [$net getName]]} {
+                set count [dict get $supply_shapes [$net getName]]
+            }
+            if {!$count} {
+                fail pins "supply net [$net getName] has no pin on $supply_layer"
+            }
+            lappend supplies "$count [$net getName]"
+        }
+        if {![llength $supplies]} {
+            fail pins "no supply net"
+        }
+        set placed [lmap {group count} $by_edge {format "%d %s" $count $group}]
+        puts [format "pins: %d signal ports on their planned edge and layer (%s), %s supply pin shapes on %s" \
+            [::tcl::mathop::+ 0 {*}[dict values $by_edge]] [join $placed {, }] [join $supplies " and "] $supply_layer]
     }
 
     # routing layers
@@ -266,22 +314,55 @@ proc run_checks {} {
             [expr {[llength $above] ? "above $routing_layer only [join [lsort $above] {, }]" : "nothing above $routing_layer"}]]
     }
 
-    # macro orientation
+    # macro orientation by instance pattern, then by master pattern, first match wins
     if {"macros" in $checks} {
+        if {![info exists macro_instance_orientations]} {
+            set macro_instance_orientations {}
+        }
+        set matched [dict create]
+        set count 0
         foreach inst [$block getInsts] {
             set master [[$inst getMaster] getName]
             if {![[$inst getMaster] isBlock]} continue
-            set allowed {}
-            foreach {pattern orientations} $macro_orientations {
-                if {[string match $pattern $master]} {
-                    set allowed $orientations
+            incr count
+            set rule ""
+            foreach {pattern orientations} $macro_instance_orientations {
+                if {[string match $pattern [$inst getName]]} {
+                    set rule [list $pattern $orientations]
                     break
                 }
             }
+            if {$rule eq ""} {
+                foreach {pattern orientations} $macro_orientations {
+                    if {[string match $pattern $master]} {
+                        set rule [list $pattern $orientations]
+                        break
+                    }
+                }
+            }
+            if {$rule eq ""} {
+                fail macros "[$inst getName] ($master) matches no orientation pattern"
+                continue
+            }
+            dict incr matched $rule
+            set allowed [lindex $rule 1]
             if {[$inst getOrient] ni $allowed} {
                 fail macros "[$inst getName] ($master) is [$inst getOrient], planned [join $allowed {, }]"
             }
         }
+        foreach {pattern orientations} $macro_instance_orientations {
+            if {![dict exists $matched [list $pattern $orientations]]} {
+                fail macros "no macro matches the instance pattern $pattern"
+            }
+        }
+        set groups {}
+        foreach {pattern orientations} [concat $macro_instance_orientations $macro_orientations] {
+            set rule [list $pattern $orientations]
+            if {[dict exists $matched $rule]} {
+                lappend groups [format "%d %s in %s" [dict get $matched $rule] $pattern [join $orientations /]]
+            }
+        }
+        puts "macros: $count placed[expr {$count ? ", [join $groups {, }]" : ""}]"
     }
 
     # the level's own cells, without fill, decaps, taps and macros
@@ -314,6 +395,7 @@ proc run_checks {} {
     if {"scan" ni $checks} return
     set scan_flops {}
     set gates {}
+    set unused $non_scan
     foreach inst [$block getInsts] {
         set master [$inst getMaster]
         set name [$master getName]
@@ -328,10 +410,28 @@ proc run_checks {} {
             foreach pattern $non_scan {
                 if {[string match $pattern [$inst getName]]} {
                     set excluded 1
+                    set unused [lsearch -all -inline -not -exact $unused $pattern]
                 }
             }
             if {!$excluded} {
                 fail scan "[$inst getName] is a $name, not a scan flip-flop"
+            }
+        }
+    }
+    foreach pattern $unused {
+        fail scan "no flip-flop matches the non-scan pattern $pattern"
+    }
+
+    # macros with scan ports, and their scan inputs by index
+    set scan_macros {}
+    set macro_inputs [dict create]
+    foreach inst [$block getInsts] {
+        if {![[$inst getMaster] isBlock]} continue
+        foreach mterm [[$inst getMaster] getMTerms] {
+            if {[$mterm getName] eq "scan_en"} {
+                lappend scan_macros $inst
+            } elseif {[regexp {^scan_in\[([0-9]+)\]$} [$mterm getName] -> index]} {
+                dict set macro_inputs [list [$inst getName] $index] 1
             }
         }
     }
@@ -340,8 +440,11 @@ proc run_checks {} {
     set enabled [dict create]
     foreach load [loads_beyond_buffers $enable] {
         lassign $load kind iterm
-        if {$kind eq "pin" && [[$iterm getMTerm] getName] eq "SE"} {
-            dict set enabled [[$iterm getInst] getName] 1
+        if {$kind ne "pin"} continue
+        set inst [$iterm getInst]
+        set pin [[$iterm getMTerm] getName]
+        if {$pin eq "SE" || ([[$inst getMaster] isBlock] && $pin eq "scan_en")} {
+            dict set enabled [$inst getName] 1
         }
     }
     foreach inst [concat $scan_flops $gates] {
@@ -349,19 +452,32 @@ proc run_checks {} {
             fail scan "SE of [$inst getName] is not driven from scan_en"
         }
     }
+    foreach inst $scan_macros {
+        if {![dict exists $enabled [$inst getName]]} {
+            fail scan "scan_en of [$inst getName] is not driven from scan_en"
+        }
+    }
 
+    # A chain that reaches scan_in[k] of a macro goes on from the macro's scan_out[k]. The macro's own chain is
+    # held by the macro's check.
     set chained [dict create]
+    set passed [dict create]
     set lengths {}
+    set passes {}
+    set steps [expr {[llength $scan_flops] + [dict size $macro_inputs]}]
     for {set chain 0} {$chain < $scan_chains} {incr chain} {
+        set length 0
+        set hops 0
         set port [$block findBTerm "scan_in\[$chain\]"]
         if {$port eq "NULL"} {
             fail chains "no port scan_in\[$chain\]"
+            lappend lengths $length
+            lappend passes $hops
             continue
         }
         set net [$port getNet]
-        set length 0
         set ended 0
-        while {!$ended && $length <= [llength $scan_flops]} {
+        while {!$ended && $length + $hops <= $steps} {
             set next {}
             foreach found [loads_beyond_buffers $net] {
                 lassign $found kind load
@@ -369,16 +485,38 @@ proc run_checks {} {
                     if {[$load getName] eq "scan_out\[$chain\]"} {
                         set ended 1
                     }
-                } elseif {[[$load getMTerm] getName] eq "SI"} {
-                    lappend next [$load getInst]
+                    continue
+                }
+                set pin [[$load getMTerm] getName]
+                if {$pin eq "SI" || ([[[$load getInst] getMaster] isBlock] && [string match {scan_in\[*\]} $pin])} {
+                    lappend next $load
                 }
             }
             if {$ended} break
             if {[llength $next] != 1} {
-                fail chains "chain $chain breaks after $length flip-flops ([llength $next] scan inputs follow)"
+                set after [expr {$hops ? "$length flip-flops and $hops macro chains" : "$length flip-flops"}]
+                fail chains "chain $chain breaks after $after ([llength $next] scan inputs follow)"
                 break
             }
-            set inst [lindex $next 0]
+            set load [lindex $next 0]
+            set inst [$load getInst]
+            if {[[$inst getMaster] isBlock]} {
+                regexp {\[([0-9]+)\]$} [[$load getMTerm] getName] -> index
+                set key [list [$inst getName] $index]
+                if {[dict exists $passed $key]} {
+                    fail chains "chain $chain passes [$inst getName] at scan_in\[$index\] twice"
+                    break
+                }
+                dict set passed $key $chain
+                incr hops
+                set output [$inst findITerm "scan_out\[$index\]"]
+                if {$output eq "NULL" || [$output getNet] eq "NULL"} {
+                    fail chains "chain $chain stops at [$inst getName], whose scan_out\[$index\] drives no net"
+                    break
+                }
+                set net [$output getNet]
+                continue
+            }
             if {[dict exists $chained [$inst getName]]} {
                 fail chains "chain $chain passes [$inst getName] twice"
                 break
@@ -388,15 +526,48 @@ proc run_checks {} {
             set net [[$inst findITerm QN] getNet]
         }
         lappend lengths $length
+        lappend passes $hops
     }
     if {[dict size $chained] != [llength $scan_flops]} {
         fail chains "[expr {[llength $scan_flops] - [dict size $chained]}] of [llength $scan_flops] scan flip-flops are on no chain"
     }
-    if {[llength $lengths] && [tcl::mathfunc::max {*}$lengths] - [tcl::mathfunc::min {*}$lengths] > 1} {
-        fail chains "chain lengths $lengths are not balanced"
+    if {[dict size $passed] != [dict size $macro_inputs]} {
+        set missing [expr {[dict size $macro_inputs] - [dict size $passed]}]
+        fail chains "$missing of [dict size $macro_inputs] macro scan inputs are on no chain"
     }
-    puts [format "scan: %d flip-flops in chains of %s, %d clock gates; SLVT %.1f%% of %d cells" \
-        [llength $scan_flops] [join $lengths /] [llength $gates] $slvt_pct $cells]
+
+    # Within a family, the chains hold flip-flop counts at most 1 apart and pass the same number of macro chains.
+    # Without scan_families, every chain is of one family.
+    set all_chains {}
+    for {set chain 0} {$chain < $scan_chains} {incr chain} {
+        lappend all_chains $chain
+    }
+    if {![info exists scan_families]} {
+        set scan_families [list $all_chains]
+    }
+    if {[lsort -integer [concat {*}$scan_families]] ne $all_chains} {
+        error "scan_families \{$scan_families\} do not name each of the $scan_chains chains once"
+    }
+    foreach family $scan_families {
+        set own [lmap chain $family {lindex $lengths $chain}]
+        if {[tcl::mathfunc::max {*}$own] - [tcl::mathfunc::min {*}$own] > 1} {
+            fail chains "chains [join $family {, }] hold [join $own /] flip-flops, more than 1 apart"
+        }
+        set passing [lmap chain $family {lindex $passes $chain}]
+        if {[llength [lsort -unique $passing]] > 1} {
+            fail chains "chains [join $family {, }] pass [join $passing /] macro scan chains, not the same number"
+        }
+    }
+    set details ""
+    if {[dict size $macro_inputs]} {
+        set details [format ", macro chains passed %s (%d of %d), scan_en on %d macros" [join $passes /] \
+            [dict size $passed] [dict size $macro_inputs] [llength $scan_macros]]
+    }
+    if {[llength $scan_families] > 1} {
+        append details ", balanced in families [join [lmap family $scan_families {join $family +}] {, }]"
+    }
+    puts [format "scan: %d flip-flops in chains of %s%s, %d clock gates; SLVT %.1f%% of %d cells" \
+        [llength $scan_flops] [join $lengths /] $details [llength $gates] $slvt_pct $cells]
 }
 
 if {[catch run_checks message]} {

@@ -1,6 +1,6 @@
 #!/usr/bin/env python3
-"""Each fault is planted in a copy of the final top, its settings or its tile view, and check_targets.tcl or
-check_clock_tree.tcl must fail on it."""
+"""Each fault is planted in a copy of the placed or final top, its settings or its tile view, and check_targets.tcl
+or check_clock_tree.tcl must fail on it."""
 
 import argparse
 import os
@@ -65,18 +65,120 @@ EDITS = {
     "clock_latency": latency_edit(20),
 }
 
+# the scan input behind a net, past any buffers, for the placed edits
+SCAN_LOAD = """
+    proc scan_load {net} {
+        foreach iterm [$net getITerms] {
+            if {![$iterm isInputSignal]} continue
+            set inst [$iterm getInst]
+            if {[string match BUF* [[$inst getMaster] getName]]} {
+                set found [scan_load [[$inst findITerm Y] getNet]]
+                if {$found ne "NULL"} { return $found }
+            } elseif {[[$iterm getMTerm] getName] eq "SI"} {
+                return $iterm
+            }
+        }
+        return NULL
+    }
+"""
+
+# odb edits of the placed top for the pin, macro and scan checks
+PLACED_EDITS = {
+    "pin_north": """
+        set bterm [$block findBTerm {in_data[0]}]
+        foreach pin [$bterm getBPins] { odb::dbBPin_destroy $pin }
+        set die [$block getDieArea]
+        set x [expr {[$die xMin] + [$die dx] / 4}]
+        set y [$die yMax]
+        set pin [odb::dbBPin_create $bterm]
+        odb::dbBox_create $pin [[ord::get_db_tech] findLayer M5] $x [expr {$y - 192}] [expr {$x + 24}] $y
+        $pin setPlacementStatus FIRM
+    """,
+    "supply_pins_gone": """
+        odb::dbBTerm_destroy [$block findBTerm VDD]
+    """,
+    "tile_mirrored": """
+        set inst [$block findInst u_tile_1]
+        lassign [$inst getLocation] x y
+        $inst setPlacementStatus PLACED
+        $inst setOrient MX
+        $inst setLocation $x $y
+        $inst setPlacementStatus FIRM
+    """,
+    "delay_ram_r0": """
+        set inst NULL
+        foreach candidate [$block getInsts] {
+            if {[string match *u_ram_north?u_macro [$candidate getName]]} { set inst $candidate }
+        }
+        lassign [$inst getLocation] x y
+        $inst setPlacementStatus PLACED
+        $inst setOrient R0
+        $inst setLocation $x $y
+        $inst setPlacementStatus FIRM
+    """,
+    "tile_scan_out_open": """
+        [[$block findInst u_tile_6] findITerm {scan_out[2]}] disconnect
+    """,
+    # chain 1 goes from u_tile_4 straight on to u_tile_6
+    "tile_bypassed": """
+        set tile [$block findInst u_tile_5]
+        set input [$tile findITerm {scan_in[1]}]
+        set net [$input getNet]
+        set output [[$tile findITerm {scan_out[1]}] getNet]
+        $input disconnect
+        foreach iterm [$output getITerms] {
+            if {[$iterm isInputSignal]} {
+                $iterm disconnect
+                $iterm connect $net
+            }
+        }
+    """,
+    "tile_scan_en": """
+        [[$block findInst u_tile_3] findITerm scan_en] disconnect
+    """,
+    # the first flip-flop of chain 5 moved to the head of chain 4
+    "chain_moved": SCAN_LOAD + """
+        set moved [scan_load [[$block findBTerm {scan_in[5]}] getNet]]
+        set head [$moved getNet]
+        set output [[$moved getInst] findITerm QN]
+        set next [scan_load [$output getNet]]
+        $next disconnect
+        $next connect $head
+        set first [scan_load [[$block findBTerm {scan_in[4]}] getNet]]
+        set start [$first getNet]
+        $moved disconnect
+        $moved connect $start
+        $first disconnect
+        $first connect [$output getNet]
+    """,
+}
+
+PLACED_CASES = [
+    ("pin_north", "in_data[0] is not on the west edge"),
+    ("supply_pins_gone", "supply net VDD has no pin on M9"),
+    ("tile_mirrored", "u_tile_1 (cpr_tile) is MX, planned R0"),
+    ("delay_ram_r0", "(fakeregfile_64x64) is R0, planned MY"),
+    ("tile_scan_out_open", "chain 2 stops at u_tile_6"),
+    ("tile_bypassed", "chains 0, 1, 2, 3 pass 8/7/8/8 macro scan chains"),
+    ("tile_scan_en", "scan_en of u_tile_3 is not driven from scan_en"),
+    ("chain_moved", "chains 4, 5, 6 hold"),
+]
+
 
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--vars", required=True)
     parser.add_argument("--odb", required=True)
-    parser.add_argument("--spef", required=True)
-    parser.add_argument("--sdc", required=True)
+    parser.add_argument("--stage", choices=("placed", "final"), default="final")
+    parser.add_argument("--spef", help="parasitics of the final top")
+    parser.add_argument("--sdc", help="the func mode's constraints")
     parser.add_argument("--targets", required=True)
     parser.add_argument("--work", required=True)
     parser.add_argument("--openroad", default="openroad")
     parser.add_argument("--threads", default="1")
     args = parser.parse_args()
+    if args.stage == "final" and not (args.spef and args.sdc):
+        parser.error("--stage final needs --spef and --sdc")
 
     if os.path.exists(args.work):
         shutil.rmtree(args.work)
@@ -108,28 +210,34 @@ def main():
                 raise RuntimeError(f"{args.targets} sets {name} {count} times")
         return text
 
-    loose_targets = edited_text("loose", args.targets, "targets.tcl", loosen)
+    # The placed top is held to the targets as they stand.
+    judged_targets = args.targets
+    if args.stage == "final":
+        judged_targets = edited_text("loose", args.targets, "targets.tcl", loosen)
 
-    def check(name, script, odb=args.odb, vars_file=args.vars, targets=loose_targets):
-        env = dict(os.environ, CHECK_VARS=vars_file, CHECK_ODB=odb, CHECK_SPEF=args.spef, CHECK_SDC=args.sdc,
-                   CHECK_TARGETS=targets, CHECK_STAGE="final", CHECK_CORNER="slow")
+    def check(name, script, odb=args.odb, vars_file=args.vars, targets=judged_targets):
+        env = dict(os.environ, CHECK_VARS=vars_file, CHECK_ODB=odb, CHECK_SPEF=args.spef or "",
+                   CHECK_SDC=args.sdc or "", CHECK_TARGETS=targets, CHECK_STAGE=args.stage, CHECK_CORNER="slow")
         log = os.path.join(folder_of(name), os.path.basename(script) + ".log")
         return run([args.openroad, "-no_splash", "-threads", args.threads, "-exit", script], env, log)
 
-    def edited_odb(name):
+    def edited_odb(name, edits=EDITS):
         folder = folder_of(name)
-        odb = os.path.join(folder, "final.odb")
+        odb = os.path.join(folder, f"{args.stage}.odb")
         script = os.path.join(folder, "edit.tcl")
         with open(script, "w") as stream:
             stream.write(f"source {args.vars}\nread_db {args.odb}\nset block [ord::get_db_block]\n")
             stream.write("set dbu [$block getDbUnitsPerMicron]\n")
-            stream.write(EDITS[name])
+            stream.write(edits[name])
             stream.write(f"\nwrite_db {odb}\n")
         code, output = run([args.openroad, "-no_splash", "-exit", script], dict(os.environ),
                            os.path.join(folder, "edit.log"))
         if code != 0 or not os.path.exists(odb):
             raise RuntimeError(f"{name}: the edit did not run\n{output[-2000:]}")
         return odb
+
+    if args.stage == "placed":
+        return placed_cases(check, lambda name: edited_odb(name, PLACED_EDITS), targets_check)
 
     # the tile's slow view as the settings name it
     with open(args.vars) as stream:
@@ -169,6 +277,25 @@ def main():
         ("clock_latency", clock_check, dict(odb=edited_odb("clock_latency")), "FAIL latency"),
     ]
     return run_cases(check, cases, (targets_check, clock_check))
+
+
+def placed_cases(check, edited_odb, script):
+    """The clean placed top must pass, and each placed edit must fail with its own line; 1 on any miss."""
+    code, output = check("clean", script)
+    if code != 0:
+        print("FAIL the clean placed top does not pass check_targets.tcl")
+        print(output[-3000:])
+        return 1
+    missed = 0
+    for name, expected in PLACED_CASES:
+        code, output = check(name, script, odb=edited_odb(name))
+        lines = [line for line in output.splitlines() if line.startswith("FAIL") and expected in line]
+        if code != 0 and lines:
+            print(f"fault caught check_targets {name}: {lines[0]}")
+        else:
+            missed += 1
+            print(f"FAULT MISSED check_targets {name}: exit {code}, no FAIL line with '{expected}'")
+    return 1 if missed else 0
 
 
 if __name__ == "__main__":
