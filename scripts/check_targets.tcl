@@ -10,7 +10,7 @@ proc fail {check message} {
     puts "FAIL $check: $message"
 }
 
-# every load reached from a net through buffers, as pairs of a kind (pin or port) and the object
+# every load reached from a net through buffers and hold buffers, as pairs of a kind (pin or port) and the object
 proc loads_beyond_buffers {net} {
     set loads {}
     set nets [list $net]
@@ -19,7 +19,8 @@ proc loads_beyond_buffers {net} {
         foreach iterm [$net getITerms] {
             if {![$iterm isInputSignal]} continue
             set inst [$iterm getInst]
-            if {[string match BUF* [[$inst getMaster] getName]]} {
+            set master [[$inst getMaster] getName]
+            if {[string match BUF* $master] || [string match HB* $master]} {
                 set output [[$inst findITerm Y] getNet]
                 if {$output ne "NULL"} {
                     lappend nets $output
