@@ -6,6 +6,50 @@ for them, the deliverables, the known weaknesses, and the checks that were
 not run. Every figure names the run that made it; runs are described in
 ``runs/index.rst`` and the records it points to.
 
+Bridge repair after 1.1
+-----------------------
+
+No release is declared here. Releases 1.0 and 1.1 carry an APB bridge that
+a reset asserted in mid-transfer can upset (``doc/design_review.rst``,
+findings A1 and A2). ``presetn`` asserted in a transfer's first access cycle
+could make the core repeat the last write or mix two, and ``rst_n`` could
+load the access register, which drives the profile SRAM's enables, from an
+asynchronous clear. Since commit ``5698a04`` a transfer is taken in its
+setup phase and the request toggle changes at the next edge from a flag
+that ``presetn`` clears at once, and the core decodes requests from a
+synchronously reset copy of ``c_open``. A transfer takes as many cycles as
+before (``runs/bridge_reset.rst``). The top's placed floorplan is now held to
+its pin edges and layers, macro orientations and eight scan chains in CI
+(finding A3).
+
+The top was laid out again from synthesis with the flow of 1.1, as run
+``9bb64d1490eb-49819e9ab570-eco-1981a1ed212e-trim-780351a1d438``, and the
+tile kept run ``728921ea89ce``. In a build started empty, the tile rebuilt to
+its recorded digest, and both levels gave SIGNOFF PASS with ``--release``
+(28 and 30 checks).
+
+===================================  ================  ================
+figure                               1.1               bridge repair
+===================================  ================  ================
+setup, SS, func / shift              +19.5 / +359.1    +13.2 / +353.1
+hold, FF, func / shift               +9.6 / +9.6       +9.1 / +9.1
+clock-pin slew, TT (bar 60 ps)       43.1 ps           44.3 ps
+skew, SS / FF (bar 44 ps)            26.7 / 23.2 ps    24.3 / 28.9 ps
+mean insertion, SS / FF (bar 296)    279.0 / 200.2 ps  279.0 / 200.9 ps
+static drop, worst rail              1.79%             1.78%
+placed cells                         25,316            25,352
+hold buffers                         1,756             1,851
+wire length                          188,866 um        188,140 um
+power, sign-off's estimate, TT       107.87 mW         108.16 mW
+===================================  ================  ================
+
+Flat timing of both netlists passed at SS and FF in both modes (setup +7 ps
+at SS, hold +9 ps at FF), the scan shift simulation shifted all 8 chains,
+and the views read back with a largest remainder of 6.1 ps
+(``runs/index.rst``, section "Bridge repair"). Checks not run on the
+repaired top: power from gate-level activity (``make power-gate``) and a
+``make signoff`` from a clean checkout of the commit that records it.
+
 Release 1.1
 -----------
 

@@ -74,6 +74,11 @@ cpr_top     aa64209d0e29-49819e9ab570  clock tree         -0.3       -0.9       
 cpr_top     aa64209d0e29-49819e9ab570  global route       -0.4       -0.4        +10.5     0         n/a    25,283    `top_recovery.rst`_
 cpr_top     aa64209d0e29-49819e9ab570  final              +11.2      0           +9.1      0         n/a    25,283    `top_recovery.rst`_
 cpr_top     1981a1ed-trim-780351a1d4   rounds, final      +19.5      0           +9.6      0         0      25,316    `top_recovery.rst`_
+cpr_top     9bb64d1490eb               placement, repair  +6.3       0           n/a       n/a       n/a    23,098    `bridge_reset.rst`_
+cpr_top     9bb64d1490eb-49819e9ab570  clock tree         -0.5       -1.6        +13.6     n/a       n/a    25,202    `bridge_reset.rst`_
+cpr_top     9bb64d1490eb-49819e9ab570  global route       -3.4       -26.1       +10.9     0         n/a    25,325    `bridge_reset.rst`_
+cpr_top     9bb64d1490eb-49819e9ab570  final              +5.4       0           n/a       0         n/a    25,325    `bridge_reset.rst`_
+cpr_top     9bb64d14-trim-780351a1d4   rounds, final      +13.2      0           +9.1      0         0      25,352    `bridge_reset.rst`_
 ==========  =========================  =================  =========  ==========  ========  ========  =====  ========  ======================
 
 The top's overflow is the count of overflowing global-route cells in a trial
@@ -103,7 +108,10 @@ clean checkout of ``38a1cfc``, whose sign-off failed clock slew on two registers
 ``...-eco-56c9f55b5ceb-trim-e4f271c4171b``, the final top), with sign-off's setup at SS and hold at FF. Their
 cell counts are those of ``make top-cells``. The rows of top ``aa64209d0e29`` on are the top of release 1.1 (flat
 synthesis, scan links held to 10 ps), with the flow's own report of each stage and sign-off's figures on the
-final row of its rounds (in full ``aa64209d0e29-49819e9ab570-eco-1981a1ed212e-trim-780351a1d438``).
+final row of its rounds (in full ``aa64209d0e29-49819e9ab570-eco-1981a1ed212e-trim-780351a1d438``). The rows of
+top ``9bb64d1490eb`` are the top with the mended APB bridge, built with the flow of 1.1, in the same form (in full
+``9bb64d1490eb-49819e9ab570-eco-1981a1ed212e-trim-780351a1d438``). Their hold after the tree and after global
+route is the hook's own figure after its repair.
 
 .. _tile_trial.rst: tile_trial.rst
 .. _cpr_tile_outline.rst: cpr_tile_outline.rst
@@ -116,6 +124,52 @@ final row of its rounds (in full ``aa64209d0e29-49819e9ab570-eco-1981a1ed212e-tr
 .. _cpr_top_grid.rst: cpr_top_grid.rst
 .. _cpr_top_clock.rst: cpr_top_clock.rst
 .. _top_recovery.rst: top_recovery.rst
+.. _bridge_reset.rst: bridge_reset.rst
+
+Bridge repair
+-------------
+
+The RTL of commit ``5698a04`` mends the APB bridge (``bridge_reset.rst``).
+On a new build machine, with ``build/`` empty, the tile was built from the
+working tree (its inputs are those of 1.0) and the top from that of commit
+``5698a04`` and the commits after it, which change checks, documents and
+records only, not an input of either layout. The runs and their results:
+
+* Tile: ``make tile-signoff tile-views tile-digest`` rebuilt run
+  ``728921ea89ce`` to its recorded digest ``ff369574e7120683``, and
+  ``signoff run --release`` gave SIGNOFF PASS with 28 checks (setup +7.4 ps
+  at SS, hold +15.8 ps at FF, 8.50 mW).
+* Top: ``make top-final-links`` built run
+  ``9bb64d1490eb-49819e9ab570-eco-1981a1ed212e-trim-780351a1d438`` from
+  synthesis through both repair rounds in 105 minutes (13:40 to 15:25 UTC).
+  Global route read setup -3.4 ps and hold +10.9 ps, within the floors for
+  detailed routing. ``signoff run --record`` gave SIGNOFF PASS with 29 checks
+  and wrote its figures to ``signoff.csv``, and ``make top-signoff``
+  (``--release``) then gave SIGNOFF PASS with 30 checks: setup +13.2 ps at SS
+  (``u_control_slice.g_stage[2].valid`` to ``u_map_slicer.hard[46]``), hold
+  +9.1 ps at FF in both modes, shift setup +353.1 ps, clock-pin slew 44.3 ps
+  at TT, port skew 10.8 ps at SS, drop 1.22% on VDD and 1.78% on VSS,
+  108.16 mW, DRC 0 judged markers, LVS clean, mutants 29 of 30 and 20 of 20.
+* ``top-final-check`` held every target (25,352 cells, mean insertion 279.0
+  ps at SS and 200.9 ps at FF, skew 24.3 / 28.9 ps, chains 0 to 3 through
+  the eight tiles and 4 to 7 of 759, 759, 760 and 86 flip-flops). Its first
+  run read 859 flip-flops off chain, because the chain walk stopped at a hold
+  buffer; the walk now passes hold buffers. ``top-digest-record`` recorded
+  ``3cf43ca39074683a``, and ``top-digest`` and ``digest-fault`` passed.
+* ``top-clock-regions``, ``top-views``, ``integration-tables`` (regenerated
+  and committed) and ``integration-faults`` (5 faults caught) passed.
+* ``regress``: 262,144 blocks (2,097,152 symbols) over seeds 1 to 8 in 50 s.
+  ``apb-reset`` passed 17 trials.
+* ``scan-tile`` and ``scan-top``: SCAN PASS on 4 and 8 chains (the top's
+  2,936 shift cycles in 1,304 s, seven flip-flops out of scan).
+* ``flat-timing``: FLAT PASS at SS and FF in both modes (setup +7 ps at SS,
+  hold +9 ps at FF).
+* ``views-readback``: VIEW READBACK PASS on both levels, 46 groups, the
+  largest remainder of a group compared on both sides 6.1 ps (the top's
+  ``apb_in`` at hold, fast corner).
+
+Not run on this top: ``make power-gate`` and a ``make signoff`` from a clean
+checkout.
 
 Release 1.0 against the limits of 1.1
 -------------------------------------

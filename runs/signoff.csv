@@ -17,16 +17,16 @@ cpr_tile,wire_length_um,65819.4
 cpr_top,bench_latency_max_cycles,28
 cpr_top,bench_latency_min_cycles,28
 cpr_top,bench_symbols_per_cycle,8
-cpr_top,cell_area_um2,3246.69
+cpr_top,cell_area_um2,3243.92
 cpr_top,core_area_um2,61599.9
 cpr_top,die_area_um2,62743
 cpr_top,excepted_endpoints,556
 cpr_top,exceptions,10
-cpr_top,hold_slack_ns,0.00964
+cpr_top,hold_slack_ns,0.00913
 cpr_top,max_delays_ns,0.888
 cpr_top,period_ns,0.888
-cpr_top,power_mw,107.873
-cpr_top,setup_slack_ns,0.019472
-cpr_top,synth_cells,21328
-cpr_top,timed_endpoints,11064
-cpr_top,wire_length_um,188866
+cpr_top,power_mw,108.163
+cpr_top,setup_slack_ns,0.013238
+cpr_top,synth_cells,21274
+cpr_top,timed_endpoints,11072
+cpr_top,wire_length_um,188140

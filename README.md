@@ -11,8 +11,8 @@ slicer, the APB interface and the profile SRAM with its loader.
 
 ![routed top level](runs/cpr_top_layout.png)
 
-The picture shows the routed top of release 1.1 (run
-`aa64209d0e29-49819e9ab570-eco-1981a1ed212e-trim-780351a1d438`, drawn by
+The picture shows the routed top with the mended APB bridge (run
+`9bb64d1490eb-49819e9ab570-eco-1981a1ed212e-trim-780351a1d438`, drawn by
 `scripts/top_layout_picture.py`): the eight tiles in two rows about the middle
 channel, the narrow west band on the left and the east band with the SRAMs on
 the right, under the M8 and M9 grid drawn as outlines.
@@ -29,9 +29,38 @@ review findings with the tests that cover them are in
 
 The RTL is frozen at commit `572ad6a` (`runs/rtl_freeze.rst`). From here on,
 an RTL change needs a reason from a report, a review finding or a failing
-test, named in its commit. The one change since, the clock gate wrapper's
-cell (`ICGx2_ASAP7_75t_SL` in place of `ICGx1_ASAP7_75t_R`), was made for the
-top's clock insertion (`runs/cpr_clock_slvt.rst`).
+test, named in its commit. Two changes have been made since. The clock gate
+wrapper's cell (`ICGx2_ASAP7_75t_SL` in place of `ICGx1_ASAP7_75t_R`) was
+changed for the top's clock insertion (`runs/cpr_clock_slvt.rst`). The APB
+bridge was changed at commit `5698a04` (review findings A1 and A2,
+`runs/bridge_reset.rst`). A transfer is now taken in its setup phase, and the
+request toggle changes at the next edge from a flag that `presetn` clears at
+once. The core decodes requests from a synchronously reset copy of `c_open`.
+Before the change, `presetn` asserted in a transfer's first access cycle
+could make the core repeat the last write or mix two, and `rst_n` could load
+the access register from an asynchronous clear. Releases 1.0 and 1.1 have
+that bridge.
+
+The top was laid out again with the mended bridge, as run
+`9bb64d1490eb-49819e9ab570-eco-1981a1ed212e-trim-780351a1d438`. Its flow,
+constraints and repair rounds are those of 1.1, and the tile keeps run
+`728921ea89ce`. On this build, started empty, both levels give SIGNOFF PASS
+with `signoff run --release`, the tile with 28 checks and the top with 30.
+The top's figures are recorded in `runs/signoff.csv` with `--record`:
+
+- setup +13.2 ps at SS and hold +9.1 ps at FF, in both modes
+- 44.3 ps of clock-pin slew at TT, skew 24.3 / 28.9 ps at SS / FF, and a mean
+  insertion of 279.0 ps at SS
+- 25,352 placed cells, with 1,851 hold buffers
+
+`signoff/pending` is empty. The scan shift simulation of both netlists,
+flat timing, the views' read-back, the long regression and `make apb-reset`
+passed on the same build (`runs/index.rst`, section "Bridge repair"). These figures are of the
+flow of commit `5698a04`, and later commits change checks, documents and
+records only. The analysis scripts under `scripts/wire` and `scripts/leaf`
+read the runs of 1.1 and its trial placements by their folder names. They
+are no step of `make signoff` or CI, and they run at commit `296bd40` with
+the build of 1.1.
 
 Release 1.1 is declared at commit `16cc448`, and release 1.0 at commit
 `8123937`. Release 1.1 recovers the top's cells at the same outline (`runs/top_recovery.rst`): the top is synthesized
@@ -42,10 +71,10 @@ the layout of 1.0 (run `728921ea89ce`), since every input of its build is
 unchanged.
 
 The top of 1.1, run
-`aa64209d0e29-49819e9ab570-eco-1981a1ed212e-trim-780351a1d438`, gives
+`aa64209d0e29-49819e9ab570-eco-1981a1ed212e-trim-780351a1d438`, gave
 SIGNOFF PASS with `signoff run --release` (30 checks) in the working build
 and in the `make signoff` of a clean checkout of `16cc448` (figures
-recorded in `runs/signoff.csv` with `--record`), with setup
+recorded in `runs/signoff.csv` at that commit), with setup
 +19.5 ps at SS, hold +9.6 ps at FF in both modes, 43.1 ps of clock-pin slew
 at TT, skew 26.7 / 23.2 ps at SS / FF and a mean insertion of 279.0 ps at
 SS. It places 25,316 cells against 30,646 in 1.0, with 1,756 hold buffers
@@ -175,38 +204,41 @@ criteria and their runs:
 ## Targets and results
 
 Figures are from tile run `728921ea89ce` (release 1.0, its `signoff run
---release` and target checks in the working build and in the `make signoff`
-of clean checkouts of commits `8123937` and `16cc448`) and top run
-`aa64209d0e29-49819e9ab570-eco-1981a1ed212e-trim-780351a1d438` (release
-1.1, its `signoff run` and target checks in the working build and in the
-`make signoff` of a clean checkout of `16cc448`). The regressions were run
-on the RTL of both releases, which is the same.
+--release` and target checks in the `make signoff` of clean checkouts of
+commits `8123937` and `16cc448`, and again in the build of the mended bridge)
+and top run `9bb64d1490eb-49819e9ab570-eco-1981a1ed212e-trim-780351a1d438`
+(the mended bridge, flow of commit `5698a04`, its `signoff run --record`
+and `--release` and target checks in a build started empty on this
+machine). Figures of the 1.1 top are in parentheses. The regressions were
+run on the RTL of commit `5698a04`.
 
 | target | required | measured | source |
 |---|---|---|---|
 | throughput | 8 symbols per cycle | 8.0 | bench `workload`, `make regress` |
 | latency | exactly 28 cycles | 28 min, 28 max | bench `workload`, `make regress` |
 | function | bit-exact against the model | 9 of 9 runs; 262,144 blocks over 8 seeds; coverage 100% of lines and branches at both levels | sign-off bench, `make regress` (`runs/bench_regress.rst`) |
+| a reset in mid-transfer | a transfer performed once or not at all | 15 trials of `presetn` with bridge registers held across the edge, 2 of `rst_n` before a decoding edge; both planted copies of the old bridge caught | `make apb-reset`, `make apb-reset-fault` (`runs/bridge_reset.rst`) |
 | mutants | 26 of 30, 14 of 20 control | top 29 of 30, 20 of 20; tile 30 of 30, 19 of 20 | sign-off mutants |
 | tile setup at SS, 888 ps | slack >= 0 | +7.4 ps (func), +4.64 ns (shift) | tile sign-off |
 | tile hold at FF | slack >= 0 | +15.8 ps | tile sign-off |
-| top setup at SS, 888 ps | slack >= 0 | +19.5 ps (func), +359.1 ps (shift) | top sign-off |
-| top hold at FF | slack >= 0 | +9.6 ps (both modes) | top sign-off |
-| top port-register skew | within 44.4 ps of the mean | 6.7 ps at SS | top sign-off |
-| clock-pin slew at TT | at most 60 ps | tile 29.9 ps; top 43.1 ps | both sign-off runs |
+| top setup at SS, 888 ps | slack >= 0 | +13.2 ps (func), +353.1 ps (shift) (1.1: +19.5, +359.1) | top sign-off |
+| top hold at FF | slack >= 0 | +9.1 ps (both modes) (1.1: +9.6) | top sign-off |
+| top port-register skew | within 44.4 ps of the mean | 10.8 ps at SS (1.1: 6.7) | top sign-off |
+| clock-pin slew at TT | at most 60 ps | tile 29.9 ps; top 44.3 ps (1.1: 43.1) | both sign-off runs |
 | tile static IR drop | at most 1.0% | 0.90% | tile sign-off |
-| top static IR drop | at most 2.0% | 1.79% (worst rail) | top sign-off |
+| top static IR drop | at most 2.0% | 1.78% (worst rail) (1.1: 1.79%) | top sign-off |
 | tile utilization | 58% on the final tile | 58.0% (57 to 59% held) | `make tile-final-check` |
 | outline | about 2:1, west to east | tile 63.67 x 76.14 um (4,848 um2, at most 4,872); top 354.24 x 177.12 um (62,743 um2, at most 63,057), 2.00, both those of 1.0 | both sign-off runs, target checks |
 | channels between tiles | at most 12 um | 11.88 um (middle), 4.30 to 4.35 um (within a row) | `make top-final-check` |
+| pins, macro orientation, chains | the floorplan's edges and layers, tile rows R0 and MX, SRAMs MY, R180 and R0, eight chains | 417 signal ports on their edge and layer, 11 macros as planned, chains 0 to 3 through 8 tiles each, 4 to 6 of 759/759/760 and 7 of 86 flip-flops | `make top-check` (placed top, CI), `make top-final-check` |
 | routing layers | tile to M6, top to M7 | tile signal to M6; top signal to M7, supply on M8 and M9 | both sign-off runs |
-| SLVT share | at most 32% | tile 3.7%, top 3.3% | target checks |
-| clock skew | at most 44 ps at SS and FF (own bar) | tile 15.4 / 13.8 ps; top 26.7 / 23.2 ps over its registers, SRAM clock pins and the tiles' registers | target checks |
+| SLVT share | at most 32% | tile 3.7%, top 10.7% (1.1: 3.3%) | target checks |
+| clock skew | at most 44 ps at SS and FF (own bar) | tile 15.4 / 13.8 ps; top 24.3 / 28.9 ps (1.1: 26.7 / 23.2) over its registers, SRAM clock pins and the tiles' registers | target checks |
 | clock insertion | mean at most 296 ps (own bar) | tile 148.4 ps; top 279.0 ps | target checks, SS |
-| hold buffers at the top | as few as the clock allows | 1,756 (2,816 in 1.0) | `make top-cells` |
+| hold buffers at the top | as few as the clock allows | 1,851 (1.1: 1,756; 1.0: 2,816) | `make top-cells` |
 | DRC and LVS | clean | 0 judged markers and clean at both levels | sign-off drc, lvs |
 | tile size | planned 20,300 cells, within 10% | 20,239 placed | `make tile-final-check` |
-| top size | planned 25,300 own cells, within 10% | 25,316 placed (30,646 in 1.0) | `make top-final-check` |
+| top size | planned 25,300 own cells, within 10% | 25,352 placed (1.1: 25,316; 1.0: 30,646) | `make top-final-check` |
 
 ## Tools
 
@@ -232,21 +264,24 @@ CI runs `bash .ci/run`, which calls
 
 That runs, side by side, the model self-test, a check that the committed test
 cases equal a fresh generation, the four-state reset check and its fault
-demonstration, `signoff run --only lock,design,bench,coverage,mutants` on
+demonstration, the bridge's check of resets asserted in mid-transfer
+(`make apb-reset`) and its planted faults, `signoff run --only lock,design,bench,coverage,mutants` on
 both levels, the short regression (`make regress-short`, 16,384 blocks) and
 the sign-off bench's runs with a checker bound into every tile
 (`make bench-tiles`); and, one level after the other, the tile flow through
 placement with its placement and target checks, their planted faults and
 `signoff run --early` on the placed tile, then the top's synthesis and
-floorplan with `signoff run --early` on the top floorplan and the planted
-faults of the top's scripts.
+placement with `signoff run --early` on the top floorplan, the floorplan and
+scan targets on the placed top (`make top-check`: outline, channels, pin
+edges and layers, macro orientations, routing layers, cells and the eight
+chains) and the planted faults of the top's scripts and of those targets.
 
 `make signoff` rebuilds both levels to GDS, the top through its two rounds
 of clock balance and hold repair on the routed database (`make top-eco`), runs the command
 with `--release` on each and then the project's own scripts: target checks, the top's clock
 latency by region, the layout digests against `runs/layout_digests.txt`, the
 hand-off views with their scan chain files, the integration tables, the long
-regression, the four-state reset check, scan shift simulation on both final
+regression, the four-state reset check, the bridge's reset check, scan shift simulation on both final
 netlists and flat timing. `make power-gate` reports the workload power from the
 toggles of a gate-level simulation of the final netlists, at TT and SS
 (`runs/power.rst`; `make power-gate-fault` plants its faults), and `make
