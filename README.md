@@ -147,6 +147,16 @@ Known weaknesses:
 - The tile's setup margin is +7.4 ps at SS and its static drop 0.90%
   against its 1.0% share.
 - DRC runs on sign-off's sample of the windows.
+- `make apb-reset` stands in for gate delays by holding chosen bridge
+  registers across the edge at which `presetn` is asserted, in zero-delay
+  simulation. It cannot show metastability, and its `rst_n` part checks that
+  the access register's input changes only at `clk` edges rather than a
+  corrupted SRAM word, since the SRAM model ignores an unknown enable.
+- The top's chain check follows buffers and hold buffers only, and balances
+  the chains by number within their families (0 to 3, 4 to 6, 7). It does
+  not check that chain 7 holds only `pclk` flip-flops, the order in which
+  chains 0 to 3 pass the tiles, or the tiles' own chain lengths, which the
+  tile's check holds.
 - Region-latency code is shared by the tree's hook and the repair rounds
   (`scripts/clock_regions.tcl`); the SRAM and leaf handling of the rounds
   lives in `scripts/top_eco.tcl` only.
