@@ -46,9 +46,10 @@ power, sign-off's estimate, TT       107.87 mW         108.16 mW
 Flat timing of both netlists passed at SS and FF in both modes (setup +7 ps
 at SS, hold +9 ps at FF), the scan shift simulation shifted all 8 chains,
 and the views read back with a largest remainder of 6.1 ps
-(``runs/index.rst``, section "Bridge repair"). Checks not run on the
-repaired top: power from gate-level activity (``make power-gate``) and a
-``make signoff`` from a clean checkout of the commit that records it.
+(``runs/index.rst``, section "Bridge repair"). From gate-level activity
+(``make power-gate``) the block draws 114.15 mW at TT (3.65 W for 32
+instances) against 113.8 mW in 1.1, and 99.72 mW at SS. No ``make signoff``
+was run from a clean checkout of the commit that records the repaired top.
 
 Release 1.1
 -----------

@@ -168,8 +168,12 @@ records only, not an input of either layout. The runs and their results:
   largest remainder of a group compared on both sides 6.1 ps (the top's
   ``apb_in`` at hold, fast corner).
 
-Not run on this top: ``make power-gate`` and a ``make signoff`` from a clean
-checkout.
+* ``power-gate``: GATE_POWER_SUMMARY PASS in 8.7 minutes. The block draws
+  114.15 mW at TT and 99.72 mW at SS under the sustained workload (3.653 W
+  for 32 instances at TT), and over the whole run the flow reads 109.73 mW
+  with the SRAM allowance against sign-off's 108.16 mW (ratio 1.0145).
+
+Not run on this top: a ``make signoff`` from a clean checkout.
 
 Release 1.0 against the limits of 1.1
 -------------------------------------

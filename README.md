@@ -52,6 +52,8 @@ The top's figures are recorded in `runs/signoff.csv` with `--record`:
 - 44.3 ps of clock-pin slew at TT, skew 24.3 / 28.9 ps at SS / FF, and a mean
   insertion of 279.0 ps at SS
 - 25,352 placed cells, with 1,851 hold buffers
+- 114.15 mW at TT from gate-level activity under the sustained workload
+  (`make power-gate`; 113.8 mW in 1.1), 108.16 mW in sign-off's estimate
 
 `signoff/pending` is empty. The scan shift simulation of both netlists,
 flat timing, the views' read-back, the long regression and `make apb-reset`
