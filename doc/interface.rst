@@ -119,8 +119,9 @@ swap, load, swap within one frame                   in order: first swap lands, 
 swap with no marker                                 stays armed; later requests wait; a core reset cancels it
 marker on a block with ``in_valid`` at 0            ignored
 marker while no swap is armed                       passed to ``out_frame`` only
-window access during a load                         performed after the load's last read of the store; the load
-                                                    reads the profile as it was at its start
+window access during a load                         performed after the load's last read of the store, unless
+                                                    performed at the first edge after the load starts; the
+                                                    load reads the profile as it was at that edge
 ``PROFILE`` or ``NOISE`` written during a load      used by the next load
 transfer while ``presetn`` is low                   not taken; ``apb_pready`` stays 0
 transfer in its access phase as ``presetn`` rises   completed with ``apb_pslverr`` in its first cycle after the

@@ -393,9 +393,11 @@ Profile store access
 ~~~~~~~~~~~~~~~~~~~~
 
 The SRAM has one port, shared by APB and the loader. The loader has priority.
-An APB access to the window that arrives during a load is carried out after
-the load has read its last word, so the load always reads the profile as it
-was when it started.
+The loader reads the store at the second to seventeenth ``clk`` edges after
+the load starts. A window access performed at the first edge after the start
+goes ahead of these reads, and one that arrives later is carried out after the
+load has read its last word, so the load reads the profile as it was at the
+first edge after it started.
 
 APB interface and clock crossing
 --------------------------------
