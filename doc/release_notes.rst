@@ -6,30 +6,39 @@ for them, the deliverables, the known weaknesses, and the checks that were
 not run. Every figure names the run that made it; runs are described in
 ``runs/index.rst`` and the records it points to.
 
-Bridge repair after 1.1
------------------------
+Release 1.2
+-----------
 
-No release is declared here. Releases 1.0 and 1.1 carry an APB bridge that
-a reset asserted in mid-transfer can upset (``doc/design_review.rst``,
-findings A1 and A2). ``presetn`` asserted in a transfer's first access cycle
-could make the core repeat the last write or mix two, and ``rst_n`` could
-load the access register, which drives the profile SRAM's enables, from an
+Release 1.2 is declared at commit ``bdbd9c6``. A ``make signoff`` from a
+clean checkout of that commit, into an empty ``build/`` with an empty
+``HOME``, ended with exit status 0 after 240 minutes: the tile (run
+``728921ea89ce``) and the top (run
+``9bb64d1490eb-49819e9ab570-eco-1981a1ed212e-trim-780351a1d438``) rebuilt to
+their recorded digests (``ff369574e7120683`` and ``3cf43ca39074683a``) and
+gave SIGNOFF PASS under ``--release`` (28 and 30 checks), and every other
+step passed, the regenerated integration tables equal to those committed
+(``runs/index.rst``, section "Clean-checkout rebuild of 1.2"). Later commits
+change records and documents only.
+
+Release 1.2 mends the APB bridge, which a reset asserted in mid-transfer can
+upset in releases 1.0 and 1.1 (``doc/design_review.rst``, findings A1 and
+A2). There, ``presetn`` asserted in a transfer's first access cycle could
+make the core repeat the last write or mix two, and ``rst_n`` could load the
+access register, which drives the profile SRAM's enables, from an
 asynchronous clear. Since commit ``5698a04`` a transfer is taken in its
 setup phase and the request toggle changes at the next edge from a flag
 that ``presetn`` clears at once, and the core decodes requests from a
 synchronously reset copy of ``c_open``. A transfer takes as many cycles as
-before (``runs/bridge_reset.rst``). The top's placed floorplan is now held to
+before (``runs/bridge_reset.rst``). The top's placed floorplan is held to
 its pin edges and layers, macro orientations and eight scan chains in CI
 (finding A3).
 
-The top was laid out again from synthesis with the flow of 1.1, as run
-``9bb64d1490eb-49819e9ab570-eco-1981a1ed212e-trim-780351a1d438``, and the
-tile kept run ``728921ea89ce``. In a build started empty, the tile rebuilt to
-its recorded digest, and both levels gave SIGNOFF PASS with ``--release``
-(28 and 30 checks).
+The top was laid out again from synthesis with the flow of 1.1, and the
+tile keeps run ``728921ea89ce``. The outline, the pins, the supply grid at
+the boundary and the bump positions are those of 1.0 and 1.1.
 
 ===================================  ================  ================
-figure                               1.1               bridge repair
+figure                               1.1               1.2
 ===================================  ================  ================
 setup, SS, func / shift              +19.5 / +359.1    +13.2 / +353.1
 hold, FF, func / shift               +9.6 / +9.6       +9.1 / +9.1
@@ -44,12 +53,30 @@ power, sign-off's estimate, TT       107.87 mW         108.16 mW
 ===================================  ================  ================
 
 Flat timing of both netlists passed at SS and FF in both modes (setup +7 ps
-at SS, hold +9 ps at FF), the scan shift simulation shifted all 8 chains,
-and the views read back with a largest remainder of 6.1 ps
-(``runs/index.rst``, section "Bridge repair"). From gate-level activity
+at SS, hold +9 ps at FF) and the scan shift simulation shifted all 8
+chains, in the working build and in the clean checkout of ``bdbd9c6``. The
+views read back with a largest remainder of 6.1 ps (``runs/index.rst``,
+section "Bridge repair"). From gate-level activity
 (``make power-gate``) the block draws 114.15 mW at TT (3.65 W for 32
-instances) against 113.8 mW in 1.1, and 99.72 mW at SS. No ``make signoff``
-was run from a clean checkout of the commit that records the repaired top.
+instances) against 113.8 mW in 1.1, and 99.72 mW at SS. The read-back and
+the gate-level power ran on the working build of the same layouts, since
+neither is a step of ``make signoff``.
+
+What stays open in 1.2:
+
+* Setup at SS fell from +19.5 to +13.2 ps, on the path from
+  ``u_control_slice.g_stage[2].valid`` to ``u_map_slicer.hard[46]``, which
+  the bridge's change does not touch. The cause was not traced.
+* ``make apb-reset`` stands in for gate delays in zero-delay simulation and
+  cannot show metastability; its ``rst_n`` part checks the cause (the
+  access register's input changes only at ``clk`` edges), not a corrupted
+  SRAM word.
+* The top's target check does not check the clock domain of each chain, or
+  the order in which chains 0 to 3 pass the tiles. The chain files of
+  ``make integration-tables`` refuse a chain that mixes ``clk`` and
+  ``pclk`` flip-flops.
+* The items open in 1.1 stand: the mean insertion and wire length of the
+  flat top, the tile's cuts, and the east band's leaves.
 
 Release 1.1
 -----------

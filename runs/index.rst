@@ -173,7 +173,47 @@ records only, not an input of either layout. The runs and their results:
   for 32 instances at TT), and over the whole run the flow reads 109.73 mW
   with the SRAM allowance against sign-off's 108.16 mW (ratio 1.0145).
 
-Not run on this top: a ``make signoff`` from a clean checkout.
+The ``make signoff`` of a clean checkout of the release commit follows.
+
+Clean-checkout rebuild of 1.2
+-----------------------------
+
+``make signoff`` ran from a clean checkout of commit ``bdbd9c6``, the
+release commit of 1.2, into an empty ``build/`` with an empty ``HOME``. It
+started at 18:01 UTC and ended at 22:01 UTC with exit status 0 after 240
+minutes, and left the checkout unchanged (``git status`` empty, so the
+regenerated ``doc/integration_tables.rst`` equals the committed one). Every
+step passed:
+
+* ``tile-signoff``: the tile rebuilt to run ``728921ea89ce`` and
+  ``signoff run --release`` gave SIGNOFF PASS with 28 checks.
+  ``tile-final-check`` held every target (58.0%, mean insertion 148.4 ps at
+  SS, skew 15.4 / 13.8 ps at SS / FF), and ``tile-digest`` found
+  ``ff369574e7120683``.
+* ``top-signoff``: synthesis, placement, route and both repair rounds
+  rebuilt run
+  ``9bb64d1490eb-49819e9ab570-eco-1981a1ed212e-trim-780351a1d438``, whose
+  ``signoff run --release`` gave SIGNOFF PASS with 30 checks and the figures
+  of the working build: setup +13.2 ps at SS, hold +9.1 ps at FF, shift
+  setup +353.1 ps, clock-pin slew 44.3 ps at TT, port skew 10.8 ps at SS,
+  drop 1.78%, 108.16 mW. ``top-final-check`` held every target (25,352
+  cells, SLVT 10.7%, mean insertion 279.0 ps at SS and 200.9 ps at FF, skew
+  24.3 / 28.9 ps, chains 0 to 3 through the eight tiles and 4 to 7 of 759,
+  759, 760 and 86 flip-flops), and ``top-digest`` found
+  ``3cf43ca39074683a``.
+* ``top-clock-regions``, ``digest-fault``, ``top-views``,
+  ``integration-tables`` and ``integration-faults`` (5 faults caught)
+  passed, and each planted fault of these steps was caught.
+* ``regress``: 262,144 blocks (2,097,152 symbols) over seeds 1 to 8 in 44
+  s. ``fourstate`` passed, and ``apb-reset`` passed 17 trials.
+* ``scan-tile`` and ``scan-top``: SCAN PASS on 4 and 8 chains (the top's
+  2,936 shift cycles in 1,589 s).
+* ``flat-timing``: FLAT PASS at SS and FF in both modes (setup +7 ps at SS,
+  hold +9 ps at FF).
+
+CI ran on the same machine for the run's first 27 minutes. The views' read-back and ``make power-gate`` are no
+steps of ``make signoff`` and were not run in this checkout; their figures
+are those of the working build in the section above.
 
 Release 1.0 against the limits of 1.1
 -------------------------------------

@@ -41,12 +41,17 @@ could make the core repeat the last write or mix two, and `rst_n` could load
 the access register from an asynchronous clear. Releases 1.0 and 1.1 have
 that bridge.
 
-The top was laid out again with the mended bridge, as run
-`9bb64d1490eb-49819e9ab570-eco-1981a1ed212e-trim-780351a1d438`. Its flow,
-constraints and repair rounds are those of 1.1, and the tile keeps run
-`728921ea89ce`. On this build, started empty, both levels give SIGNOFF PASS
-with `signoff run --release`, the tile with 28 checks and the top with 30.
-The top's figures are recorded in `runs/signoff.csv` with `--record`:
+Release 1.2 is declared at commit `bdbd9c6` and carries the mended bridge.
+Its top is run
+`9bb64d1490eb-49819e9ab570-eco-1981a1ed212e-trim-780351a1d438`, laid out
+with the flow, constraints and repair rounds of 1.1, and its tile is run
+`728921ea89ce`, the tile of 1.0 and 1.1. A `make signoff` from a clean
+checkout of `bdbd9c6`, into an empty `build/` with an empty `HOME`, rebuilt
+both layouts to their recorded digests, gave SIGNOFF PASS with
+`signoff run --release` on the tile (28 checks) and the top (30 checks), and
+passed every other step (`runs/index.rst`, section "Clean-checkout rebuild
+of 1.2"). The top's figures are recorded in `runs/signoff.csv` with
+`--record`:
 
 - setup +13.2 ps at SS and hold +9.1 ps at FF, in both modes
 - 44.3 ps of clock-pin slew at TT, skew 24.3 / 28.9 ps at SS / FF, and a mean
@@ -55,17 +60,15 @@ The top's figures are recorded in `runs/signoff.csv` with `--record`:
 - 114.15 mW at TT from gate-level activity under the sustained workload
   (`make power-gate`; 113.8 mW in 1.1), 108.16 mW in sign-off's estimate
 
-`signoff/pending` is empty. The scan shift simulation of both netlists,
-flat timing, the views' read-back, the long regression and `make apb-reset`
-passed on the same build (`runs/index.rst`, section "Bridge repair"). These figures are of the
-flow of commit `5698a04`, and later commits change checks, documents and
-records only. The analysis scripts under `scripts/wire` and `scripts/leaf`
-read the runs of 1.1 and its trial placements by their folder names. They
-are no step of `make signoff` or CI, and they run at commit `296bd40` with
-the build of 1.1.
+`signoff/pending` is empty. The views' read-back and `make power-gate`,
+which are no steps of `make signoff`, passed on the working build of the
+same layouts (`runs/index.rst`, section "Bridge repair"). The analysis
+scripts under `scripts/wire` and `scripts/leaf` read the runs of 1.1 and its
+trial placements by their folder names. They are no step of `make signoff`
+or CI, and they run at commit `296bd40` with the build of 1.1.
 
-Release 1.1 is declared at commit `16cc448`, and release 1.0 at commit
-`8123937`. Release 1.1 recovers the top's cells at the same outline (`runs/top_recovery.rst`): the top is synthesized
+Releases 1.1 (commit `16cc448`) and 1.0 (commit `8123937`) carry the old
+bridge; an integrator takes 1.2. Release 1.1 recovers the top's cells at the same outline (`runs/top_recovery.rst`): the top is synthesized
 flat, its scan links are repaired for hold to 10 ps and its other paths to
 20 ps, the east band's clock leaves are cut to 30 registers in the tree, and
 the routed split of clock nets is keyed on the slew at TT. The tile keeps
@@ -146,6 +149,9 @@ Known weaknesses:
   shorter, but a `scan_en` path under the crossing bound read -30.7 ps, so
   that placement waits for a later release (`runs/top_recovery.rst`,
   section "Wire").
+- The top's setup margin is +13.2 ps at SS (1.1: +19.5 ps), on the path
+  from `u_control_slice.g_stage[2].valid` to `u_map_slicer.hard[46]`, which
+  the bridge's change does not touch. Its cause was not traced.
 - The tile's setup margin is +7.4 ps at SS and its static drop 0.90%
   against its 1.0% share.
 - DRC runs on sign-off's sample of the windows.
@@ -156,14 +162,37 @@ Known weaknesses:
   corrupted SRAM word, since the SRAM model ignores an unknown enable.
 - The top's chain check follows buffers and hold buffers only, and balances
   the chains by number within their families (0 to 3, 4 to 6, 7). It does
-  not check that chain 7 holds only `pclk` flip-flops, the order in which
-  chains 0 to 3 pass the tiles, or the tiles' own chain lengths, which the
-  tile's check holds.
+  not check the clock domain of each chain, the order in which chains 0 to
+  3 pass the tiles, or the tiles' own chain lengths, which the tile's check
+  holds. The chain files of `make integration-tables`
+  (`scripts/scan_chains.py`) refuse a chain that mixes `clk` and `pclk`
+  flip-flops, a planted fault of `make integration-faults`.
 - Region-latency code is shared by the tree's hook and the repair rounds
   (`scripts/clock_regions.tcl`); the SRAM and leaf handling of the rounds
   lives in `scripts/top_eco.tcl` only.
 
 ## Release
+
+Release 1.2 is declared at commit `bdbd9c6` (`doc/release_notes.rst`,
+section Release 1.2). It carries the mended APB bridge, with the top laid
+out again (run
+`9bb64d1490eb-49819e9ab570-eco-1981a1ed212e-trim-780351a1d438`) and the
+tile of 1.1. A `make signoff` from a clean checkout of that commit, into an
+empty `build/` with an empty `HOME`, ran for 240 minutes from 18:01 UTC
+and ended with exit status 0: both levels rebuilt to their recorded layout
+digests and gave SIGNOFF PASS with `--release`, and every other step passed
+with the figures of this README (`runs/index.rst`, section "Clean-checkout
+rebuild of 1.2"). Later commits change records and documents only. Its exit
+criteria and their runs:
+
+| criterion | state | run |
+|---|---|---|
+| the top with the mended bridge and the tile signed off with `--release` on one commit, pending list empty | SIGNOFF PASS with `--release` on the tile (run `728921ea89ce`, 28 checks) and the top (30 checks) in the `make signoff` of a clean checkout of `bdbd9c6`; `signoff/pending` empty | `runs/index.rst`, section "Clean-checkout rebuild of 1.2" |
+| a transfer that meets `presetn` or `rst_n` performed whole or not at all | `make apb-reset` passed in the same `make signoff`; `make apb-reset-fault` catches each half of the old bridge (CI) | `runs/bridge_reset.rst` |
+| the top's floorplan and scan chains held to their targets | `top-final-check` passed in the same `make signoff`; `make top-check` and its eight planted faults run in CI | `runs/bridge_reset.rst` |
+| eight symbols per cycle, exactly 28 cycles, over at least 1,000,000 symbols | `make regress` in the same `make signoff`: 262,144 blocks (2,097,152 symbols) over eight seeds, bit-exact | `runs/index.rst`, section "Clean-checkout rebuild of 1.2" |
+| power from gate-level activity | 114.15 mW at TT and 99.72 mW at SS under the sustained workload, 3.65 W for 32 instances, within 1.5% of sign-off's figure over the whole run (working build of the same layouts) | `make power-gate`, `runs/index.rst`, section "Bridge repair" |
+| `make signoff` from a clean checkout of the release commit | commit `bdbd9c6`: exit status 0 in 240 minutes, both layouts at their recorded digests (tile `ff369574e7120683`, top `3cf43ca39074683a`), integration tables equal to those committed | `runs/index.rst`, section "Clean-checkout rebuild of 1.2" |
 
 Release 1.1 is declared at commit `16cc448` (`doc/release_notes.rst`,
 section Release 1.1). A `make signoff` from a clean checkout of that commit,
@@ -215,14 +244,15 @@ criteria and their runs:
 
 ## Targets and results
 
-Figures are from tile run `728921ea89ce` (release 1.0, its `signoff run
---release` and target checks in the `make signoff` of clean checkouts of
-commits `8123937` and `16cc448`, and again in the build of the mended bridge)
-and top run `9bb64d1490eb-49819e9ab570-eco-1981a1ed212e-trim-780351a1d438`
-(the mended bridge, flow of commit `5698a04`, its `signoff run --record`
-and `--release` and target checks in a build started empty on this
-machine). Figures of the 1.1 top are in parentheses. The regressions were
-run on the RTL of commit `5698a04`.
+Figures are from tile run `728921ea89ce` (its `signoff run --release` and
+target checks in the `make signoff` of clean checkouts of commits
+`8123937`, `16cc448` and `bdbd9c6`) and top run
+`9bb64d1490eb-49819e9ab570-eco-1981a1ed212e-trim-780351a1d438` (release
+1.2: its `signoff run --record` in the working build, and its `signoff run
+--release` and target checks there and in the `make signoff` of a clean
+checkout of `bdbd9c6`). Figures of the 1.1 top are in parentheses. The
+regressions were run on the RTL of commit `5698a04`, which `bdbd9c6`
+carries.
 
 | target | required | measured | source |
 |---|---|---|---|
