@@ -11,7 +11,8 @@ test: model-test bench
 ci:
 	$(MAKE) -j2 --no-print-directory ci-function ci-layout
 
-ci-function: model-test cases-check fourstate fourstate-fault apb-reset apb-reset-fault function regress-short bench-tiles
+ci-function: model-test cases-check fourstate fourstate-fault apb-reset apb-reset-fault function regress-short bench-tiles \
+	regress-p3-short regress-p3-fault
 
 # the top takes its tile views from the placed tile, so the levels run one after the other
 ci-layout:
@@ -37,7 +38,7 @@ bench:
 function:
 	for level in $(LEVELS); do signoff run signoff/$$level.toml --only lock,design,bench,coverage,mutants -j 4 --out build/signoff/$$level.function || exit 1; done
 
-.PHONY: regress regress-short bench-tiles
+.PHONY: regress regress-short regress-p3 regress-p3-short regress-p3-fault bench-tiles
 
 # the long regression, eight streams of 32,768 blocks with loads and swaps in flight and every tile watched
 regress:
@@ -45,6 +46,18 @@ regress:
 
 regress-short:
 	scripts/regress.sh --blocks 8192 --seeds "1 2" --jobs 2 --out build/regress-short
+
+# the same streams through the design built at PHASES_PER_TILE = 3, which the specification also holds
+# correct; sign-off and the committed cases take P = 4, so these are the only runs of the P = 3 tables
+regress-p3:
+	scripts/regress.sh --phases 3 --blocks 32768 --seeds "1 2 3 4 5 6 7 8" --jobs 4 --out build/regress-p3
+
+regress-p3-short:
+	scripts/regress.sh --phases 3 --blocks 8192 --seeds "1 2" --jobs 2 --out build/regress-p3-short
+
+# faults in the P = 3 tables, each of which the short regression at P = 3 must reject
+regress-p3-fault:
+	python3 scripts/regress_p3_faults.py --out build/regress-p3-fault
 
 # the sign-off bench's runs with a watcher bound into every tile, which sign-off itself does not allow
 bench-tiles:
@@ -75,7 +88,7 @@ apb-reset-fault:
 # stand open), then the project's own scripts.
 # Every step runs even when an earlier one fails, and the target fails at the end if any did.
 SIGNOFF_STEPS = tile-signoff tile-views tile-final-check tile-digest top-signoff top-final-check top-clock-regions \
-	top-digest digest-fault top-views integration-tables integration-faults regress fourstate apb-reset scan-tile scan-top flat-timing
+	top-digest digest-fault top-views integration-tables integration-faults regress regress-p3 fourstate apb-reset scan-tile scan-top flat-timing
 
 .PHONY: signoff top-signoff
 

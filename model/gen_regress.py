@@ -54,8 +54,8 @@ def build_regress(seed, blocks):
     return case
 
 
-def generate(seed, blocks, folder):
-    arith = m.Arith(4)
+def generate(seed, blocks, folder, phases):
+    arith = m.Arith(phases)
     case = build_regress(seed, blocks)
     expected, sim = g.run_variants(case, arith)
     g.scenario_checks(case, arith, expected)
@@ -76,12 +76,14 @@ def main():
     parser.add_argument("--seed", type=int, required=True)
     parser.add_argument("--blocks", type=int, default=32768)
     parser.add_argument("--out", required=True)
+    parser.add_argument("--phases", type=int, choices=(3, 4), default=4,
+                        help="PHASES_PER_TILE of the design under test")
     args = parser.parse_args()
     if args.blocks < 2 * LOAD_SPACING:
         print("REGRESS CASE FAIL: at least %d blocks are needed for a load in flight" % (2 * LOAD_SPACING))
         return 2
     try:
-        case, expected, sim = generate(args.seed, args.blocks, args.out)
+        case, expected, sim = generate(args.seed, args.blocks, args.out, args.phases)
     except m.ModelError as error:
         print("REGRESS CASE FAIL seed %d: %s" % (args.seed, error))
         return 1

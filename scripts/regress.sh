@@ -8,12 +8,14 @@ jobs=4
 out=$repo/build/regress
 rtl=$repo/rtl
 directed=0
+phases=""
 compile_seconds=${REGRESS_COMPILE_SECONDS:-600}
 case_seconds=${REGRESS_CASE_SECONDS:-1800}
 run_seconds=${REGRESS_RUN_SECONDS:-1800}
 
-# --directed runs the committed cases of the sign-off bench instead of long generated ones, and
-# --rtl names another RTL folder, such as a faulty copy
+# --directed runs the committed cases of the sign-off bench instead of long generated ones,
+# --rtl names another RTL folder, such as a faulty copy, and --phases builds a copy of that RTL
+# with another PHASES_PER_TILE and has the model write its cases for it
 while [ $# -gt 0 ]; do
     case $1 in
         --directed) directed=1; shift ;;
@@ -22,6 +24,7 @@ while [ $# -gt 0 ]; do
         --jobs) jobs=$2; shift 2 ;;
         --out) out=$2; shift 2 ;;
         --rtl) rtl=$(cd "$2" && pwd); shift 2 ;;
+        --phases) phases=$2; shift 2 ;;
         *) echo "regress: unknown option $1" >&2; exit 2 ;;
     esac
 done
@@ -37,8 +40,26 @@ done
 [ -n "$seeds" ] || fail "no seeds"
 [ "$jobs" -ge 1 ] && [ "$jobs" -le 4 ] || fail "--jobs must be 1 to 4"
 [ -f "$rtl/cpr_top.v" ] || fail "no cpr_top.v in $rtl"
+own=$(sed -n 's/^localparam integer PHASES_PER_TILE = \([0-9]*\);$/\1/p' "$rtl/cpr_config.vh")
+[ "$(echo "$own" | wc -w)" -eq 1 ] || fail "no single PHASES_PER_TILE line in $rtl/cpr_config.vh"
+[ -n "$phases" ] || phases=$own
+[ "$phases" = 3 ] || [ "$phases" = 4 ] || fail "--phases must be 3 or 4"
+# the committed cases are written for the design as it stands
+[ "$directed" -eq 0 ] || [ "$phases" = "$own" ] || fail "--directed takes the RTL's own PHASES_PER_TILE"
 
 mkdir -p "$out"
+if [ "$phases" != "$own" ]; then
+    copy=$out/rtl
+    rm -rf "$copy.new"
+    cp -r "$rtl" "$copy.new"
+    rm -rf "$copy"
+    mv "$copy.new" "$copy"
+    sed -i "s/^localparam integer PHASES_PER_TILE = $own;\$/localparam integer PHASES_PER_TILE = $phases;/" \
+        "$copy/cpr_config.vh"
+    grep -qx "localparam integer PHASES_PER_TILE = $phases;" "$copy/cpr_config.vh" \
+        || fail "the copy of the RTL in $copy was not set to PHASES_PER_TILE = $phases"
+    rtl=$copy
+fi
 logs=$out/logs
 rm -rf "$logs"
 mkdir -p "$logs"
@@ -66,7 +87,7 @@ else
     for seed in $seeds; do
         while [ "$(jobs -rp | wc -l)" -ge "$jobs" ]; do sleep 1; done
         timeout "$case_seconds" python3 "$repo/model/gen_regress.py" --seed "$seed" --blocks "$blocks" \
-            --out "$cases" > "$logs/case.$seed.log" 2>&1 &
+            --phases "$phases" --out "$cases" > "$logs/case.$seed.log" 2>&1 &
         pids+=($!)
     done
     status=0
@@ -161,4 +182,5 @@ fi
 echo "FIGURE symbols_per_cycle $rate"
 echo "FIGURE latency_min_cycles $latency_min"
 echo "FIGURE latency_max_cycles $latency_max"
-echo "REGRESS PASS: $total blocks ($((8 * total)) symbols) over seeds $seeds in $(( $(date +%s) - started )) s"
+echo "REGRESS PASS: $total blocks ($((8 * total)) symbols) over seeds $seeds at PHASES_PER_TILE = $phases" \
+    "in $(( $(date +%s) - started )) s"
