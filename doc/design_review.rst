@@ -39,7 +39,8 @@ First review
      - medium
      - Widths and tables derive from P and the unwrap works modulo 8P and 32P.
        P = 5 is not supported.
-     - model self-test at P = 3 and P = 4, run ``ramp``
+     - model self-test at P = 3 and P = 4, run ``ramp``, ``make regress-p3``
+       (the RTL built at P = 3 against the model)
    * - DR3
      - With both toggles at 1, ``presetn`` alone cleared the request toggle,
        and the ``clk`` side could decode the change as a new request and

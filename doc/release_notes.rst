@@ -18,7 +18,12 @@ their recorded digests (``ff369574e7120683`` and ``3cf43ca39074683a``) and
 gave SIGNOFF PASS under ``--release`` (28 and 30 checks), and every other
 step passed, the regenerated integration tables equal to those committed
 (``runs/index.rst``, section "Clean-checkout rebuild of 1.2"). Later commits
-change records and documents only.
+change records, documents and tests. Commit ``160137e`` adds the regression
+of the design built at P = 3 (``make regress-p3``, a step of
+``make signoff``; ``make regress-p3-short`` and ``make regress-p3-fault`` in
+CI), which ran in the working build and changes no RTL and no input of the
+layouts (``runs/bench_regress.rst``, section "Regression at
+PHASES_PER_TILE = 3").
 
 Release 1.2 mends the APB bridge, which a reset asserted in mid-transfer can
 upset in releases 1.0 and 1.1 (``doc/design_review.rst``, findings A1 and
@@ -77,6 +82,10 @@ What stays open in 1.2:
   ``pclk`` flip-flops.
 * The items open in 1.1 stand: the mean insertion and wire length of the
   flat top, the tile's cuts, and the east band's leaves.
+* The CI and ``make signoff`` of commit ``bdbd9c6`` run the RTL at P = 4
+  only. The regression at P = 3 of commit ``160137e`` rejects every entry
+  of both coefficient tables' P = 3 branches moved by one; the directed
+  cases, sign-off's bench and mutants and the layouts are at P = 4.
 
 Release 1.1
 -----------

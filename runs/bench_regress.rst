@@ -140,8 +140,62 @@ once more, with the same seeds, lengths and figures, each seed with 8 loads
 The nine directed runs with every tile watched (``make bench-tiles``) took
 17 s and passed.
 
+Regression at PHASES_PER_TILE = 3
+---------------------------------
+
+The specification holds the design correct at P = 3 as well. Sign-off's
+bench, coverage and mutants and the committed cases run the RTL as it
+stands, at P = 4, so the regression at P = 3 is the only run of the P = 3
+branches of the coefficient tables in ``cpr_search_coef.v`` and
+``cpr_derot_coef.v``.
+
+``scripts/regress.sh --phases 3`` copies the RTL into its output folder
+with ``PHASES_PER_TILE`` set to 3 (the copy is refused unless exactly that
+line changed), has the model write its cases at P = 3
+(``model/gen_regress.py --phases 3``) and runs the same streams as the
+regression at P = 4 with every tile watched, comparing every output block
+bit for bit at the ports of ``cpr_top``. The streams' phase index reached
+all 96 values of 32P and wrapped past 0 175 and 196 times in the two short
+seeds. With the scripts of commit ``160137e``:
+
+::
+
+    make regress-p3          (8 seeds of 32,768 blocks, a step of make signoff)
+    REGRESS PASS: 262144 blocks (2097152 symbols) over seeds 1 2 3 4 5 6 7 8 at PHASES_PER_TILE = 3 in 51 s
+
+    make regress-p3-short    (2 seeds of 8,192 blocks, in CI)
+    REGRESS PASS: 16384 blocks (131072 symbols) over seeds 1 2 at PHASES_PER_TILE = 3 in 31 s
+
+Each seed gave 8.0 symbols per cycle and a latency of 28 cycles, and in the
+long form took 8 loads, 7 of them under traffic, with 8 swaps landed.
+
+``make regress-p3-fault`` (CI) plants two faults in copies of the RTL, and
+the short regression at P = 3 must fail on each with an output mismatch:
+
+=============================================  ==========================================
+fault (copy outside the tree)                  first failure
+=============================================  ==========================================
+search table, entry 18: sine 29 to 30          output mismatch at cycle 2508 in regress_1
+de-rotation table, entry 9: cosine 52 to 53    output mismatch at cycle 2582 in regress_1
+=============================================  ==========================================
+
+``scripts/regress_p3_faults.py --sweep --parallel 6`` planted, one copy each,
+every entry of both P = 3 tables moved up by one and down by one in either
+field, except the five moves that would leave 0 to 63: 95 copies of the
+search table and 92 of the de-rotation table. The short regression at P = 3
+rejected all 187 with an output mismatch, each in its first seed between
+cycles 2,464 and 3,141, in 15 minutes of wall time with the scripts of
+commit ``160137e``; its output is ``runs/regress_p3_sweep.txt``. The sweep is
+no step of CI or of ``make signoff``.
+
 Not checked
 -----------
+
+The directed cases, sign-off's bench, coverage and mutants, the four-state
+and bridge checks and both layouts are at P = 4 only; at P = 3 the design
+is compared with the model through the regression's streams alone. Faults
+in the shared RTL that only P = 3 would show, other than those of the two
+tables, were not swept.
 
 The gate-level simulation of sign-off (``--only gatesim``) passed with the
 new bench and cases on both netlists of tile run ``6b0aacb94d69``, and on

@@ -123,6 +123,13 @@ Known weaknesses:
   (its stale metrics leave the window before any new block reaches it). The
   lost reset of `res_valid` is caught by a one-cycle core reset in the bench
   (`runs/bench_regress.rst`).
+- The design at P = 3 is compared with the model only by the regression's
+  streams (`make regress-p3`; in CI `make regress-p3-short`, with the
+  planted table faults of `make regress-p3-fault`). The directed cases,
+  sign-off's bench, coverage and mutants, the four-state and bridge checks
+  and both layouts are at P = 4. Of faults that only P = 3 shows, those of
+  the two coefficient tables were swept (187 copies, all caught); others
+  in the shared RTL were not (`runs/bench_regress.rst`).
 - Sign-off's bench may not look inside the design, so the assertions on the
   tiles' ports (full-rate loads, reset outputs, the swap on the marked block)
   run only in `make bench-tiles` and `make regress`, which bind a checker into
@@ -182,8 +189,12 @@ empty `build/` with an empty `HOME`, ran for 240 minutes from 18:01 UTC
 and ended with exit status 0: both levels rebuilt to their recorded layout
 digests and gave SIGNOFF PASS with `--release`, and every other step passed
 with the figures of this README (`runs/index.rst`, section "Clean-checkout
-rebuild of 1.2"). Later commits change records and documents only. Its exit
-criteria and their runs:
+rebuild of 1.2"). Later commits change records, documents and tests. The
+regression at P = 3 (commit `160137e`) adds `make regress-p3` to the steps
+of `make signoff` and two targets to CI; it changes no RTL and no input of
+the layouts, and ran in the working build (`runs/bench_regress.rst`,
+section "Regression at PHASES_PER_TILE = 3"), not in a clean checkout. Its
+exit criteria and their runs:
 
 | criterion | state | run |
 |---|---|---|
@@ -258,7 +269,7 @@ carries.
 |---|---|---|---|
 | throughput | 8 symbols per cycle | 8.0 | bench `workload`, `make regress` |
 | latency | exactly 28 cycles | 28 min, 28 max | bench `workload`, `make regress` |
-| function | bit-exact against the model | 9 of 9 runs; 262,144 blocks over 8 seeds; coverage 100% of lines and branches at both levels | sign-off bench, `make regress` (`runs/bench_regress.rst`) |
+| function | bit-exact against the model | 9 of 9 runs; 262,144 blocks over 8 seeds; coverage 100% of lines and branches at both levels; at P = 3, 262,144 blocks over 8 seeds | sign-off bench, `make regress`, `make regress-p3` (`runs/bench_regress.rst`) |
 | a reset in mid-transfer | a transfer performed once or not at all | 15 trials of `presetn` with bridge registers held across the edge, 2 of `rst_n` before a decoding edge; both planted copies of the old bridge caught | `make apb-reset`, `make apb-reset-fault` (`runs/bridge_reset.rst`) |
 | mutants | 26 of 30, 14 of 20 control | top 29 of 30, 20 of 20; tile 30 of 30, 19 of 20 | sign-off mutants |
 | tile setup at SS, 888 ps | slack >= 0 | +7.4 ps (func), +4.64 ns (shift) | tile sign-off |
@@ -308,9 +319,11 @@ That runs, side by side, the model self-test, a check that the committed test
 cases equal a fresh generation, the four-state reset check and its fault
 demonstration, the bridge's check of resets asserted in mid-transfer
 (`make apb-reset`) and its planted faults, `signoff run --only lock,design,bench,coverage,mutants` on
-both levels, the short regression (`make regress-short`, 16,384 blocks) and
+both levels, the short regression (`make regress-short`, 16,384 blocks),
 the sign-off bench's runs with a checker bound into every tile
-(`make bench-tiles`); and, one level after the other, the tile flow through
+(`make bench-tiles`), the short regression of the design built at
+P = 3 (`make regress-p3-short`, 16,384 blocks) and two planted faults of
+its coefficient tables (`make regress-p3-fault`); and, one level after the other, the tile flow through
 placement with its placement and target checks, their planted faults and
 `signoff run --early` on the placed tile, then the top's synthesis and
 placement with `signoff run --early` on the top floorplan, the floorplan and
@@ -323,7 +336,7 @@ of clock balance and hold repair on the routed database (`make top-eco`), runs t
 with `--release` on each and then the project's own scripts: target checks, the top's clock
 latency by region, the layout digests against `runs/layout_digests.txt`, the
 hand-off views with their scan chain files, the integration tables, the long
-regression, the four-state reset check, the bridge's reset check, scan shift simulation on both final
+regression at P = 4 and at P = 3, the four-state reset check, the bridge's reset check, scan shift simulation on both final
 netlists and flat timing. `make power-gate` reports the workload power from the
 toggles of a gate-level simulation of the final netlists, at TT and SS
 (`runs/power.rst`; `make power-gate-fault` plants its faults), and `make
